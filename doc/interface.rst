@@ -373,10 +373,12 @@ edge its second flop, and logic acts at the third. In the sequences below,
      - 0 in reset, set when a load that started after the reset completes
    * - load answer
      - core
-     - rises when the marker has passed stage 13, falls when the request falls
+     - rises when the marker has passed stage 13 if the request is still up,
+       falls when the request falls
    * - snapshot answer
      - core
-     - rises when the status is copied, falls when the request falls
+     - rises when the status is copied (only while the core is ready), falls
+       when the request falls
 
 A load, from a ``COMMIT`` write accepted at ``clk_reg`` edge a:
 
@@ -414,7 +416,11 @@ At each ``clk_reg`` edge at which the port is idle, the first of these applies:
 "Running" and "ready" are the register side's synchronized copies. A request
 that is not accepted waits, with ``reg_ack`` low, until it is. While a load is in
 progress the port accepts nothing, so the shadow registers cannot change during
-a load.
+a load. The port is idle only when both of the core's answers are seen low, and
+after a load that ended with the core seen not ready (a core reset came after
+the core answered) it accepts nothing until the core is seen ready again. A
+status read that sees the core not ready before its answer arrives is
+withdrawn without ``reg_ack`` and taken again once the core is ready.
 
 Requests that meet
 ------------------

@@ -143,7 +143,9 @@ signal is below the window while the lower bit is clear, inside while the lower
 bit is set and the upper bit clear, and above while the upper bit is set.
 
 Each bit also has a known flag. After a core reset and at each commit (see
-Settings and commit) both bits are unknown. The first sample that sets or clears
+Settings and commit) both bits are unknown, and an unknown bit reads 0 in
+``STATUS``. The marked block of a commit clears both bits even when it is an
+empty block. The first sample that sets or clears
 a bit makes it known and gives no event. A sample in a bit's band keeps it,
 known or unknown. An event is a change of a known bit:
 
@@ -235,7 +237,8 @@ Packer and overrun
 The packer keeps the first four events of a valid block, in the order above, as
 slots 0 to 3. Every further event of the block is dropped and adds 1 to the
 overrun count, a 16-bit count that saturates at 65,535 and is cleared only by a
-core reset. A block with more than four events is an overrun block.
+core reset. The count takes a block's dropped events at the edge that moves the
+block into stage 4. A block with more than four events is an overrun block.
 
 Event file
 ==========
@@ -269,7 +272,8 @@ number. In stage 10 the four read ports read the entries written in the cycle
 before, which are the same block's events. The file therefore always holds the
 most recent ``EVENT_DEPTH`` events, which the register port reads as the event
 log (``EVENT_INDEX`` and ``EVENT_ENTRY``). An entry is valid once written, and a
-core reset makes every entry invalid and sets the write pointer to entry 0.
+core reset makes every entry invalid and sets the write pointer to entry 0. An
+invalid entry reads as 0 in every bit.
 
 Because every entry is read one cycle after it is written, the file never holds
 more than four unread entries, and the write pointer never overtakes an unread
@@ -368,6 +372,7 @@ mark. Their candidates are dropped, and pairing goes on unchanged. ``HOLDOFF`` =
 0 lets consecutive blocks mark. A commit and a core reset end any holdoff.
 
 The mark count is a 16-bit count of marks that wraps, cleared by a core reset.
+It counts a block's mark at the edge that moves the block into stage 13.
 
 Output
 ======

@@ -1,0 +1,31 @@
+# Ongole-TRIG on ASAP7: the implementation's part of the sign-off configuration
+include = "signoff/trig_asap7.limits.toml"
+design = "designs/trig_asap7.json"
+
+[files]
+synth = "build/trig_asap7/orfs/results/asap7/trig_asap7/base/1_synth.v"
+odb = "build/trig_asap7/orfs/results/asap7/trig_asap7/base/6_final.odb"
+gds = "build/trig_asap7/orfs/results/asap7/trig_asap7/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/trig_asap7.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trig_asap7.shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; scan_out is tied low in the RTL and scan_in drives nothing there"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "reset pins, asynchronous at the boundary, each through a two-flop synchronizer into its own domain"
