@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/asap7/config.mk",
     "sdc": [
-      "constraints/trig_asap7.func.sdc",
-      "constraints/trig_asap7.shift.sdc"
+      "constraints/trig_asap7.flow.sdc"
     ]
   },
   "goal": {

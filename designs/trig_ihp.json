@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/ihp/config.mk",
     "sdc": [
-      "constraints/trig_ihp.func.sdc",
-      "constraints/trig_ihp.shift.sdc"
+      "constraints/trig_ihp.flow.sdc"
     ]
   },
   "goal": {

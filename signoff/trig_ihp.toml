@@ -3,7 +3,7 @@ include = "signoff/trig_ihp.limits.toml"
 design = "designs/trig_ihp.json"
 
 [files]
-synth = "build/trig_ihp/orfs/results/ihp-sg13g2/trig_ihp/base/1_synth.v"
+synth = "build/trig_ihp/orfs/results/ihp-sg13g2/trig_ihp/base/1_2_yosys.v"
 odb = "build/trig_ihp/orfs/results/ihp-sg13g2/trig_ihp/base/6_final.odb"
 gds = "build/trig_ihp/orfs/results/ihp-sg13g2/trig_ihp/base/6_final.gds"
 
@@ -15,6 +15,34 @@ sdc = ["constraints/trig_ihp.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/trig_ihp.shift.sdc"]
+
+# Port budgets in shift mode. The functional budgets stand, and the scan ports
+# get 30% of the shift period on each side.
+[[timing.port]]
+name = ["smp_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.1]
+
+[[timing.port]]
+name = ["smp_out_*", "trg_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.65]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 12.0]
 
 # Scan
 [[inserted]]

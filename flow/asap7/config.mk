@@ -1,0 +1,62 @@
+# Ongole-TRIG on ASAP7, settings for OpenROAD-flow-scripts
+
+## Design
+export DESIGN_NAME     = trig_top
+export DESIGN_NICKNAME = trig_asap7
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE      = $(FLOW_ROOT)/constraints/trig_asap7.flow.sdc
+
+# The first Vt gives the flops and clock buffers. RVT is left out: it is
+# slower at the same area, and only the SLVT share is limited.
+export ASAP7_USE_VT = LVT SLVT
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN, whose twin is SDFH.
+# The platform assigns this list with '=', which would drop the entry.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+export SKIP_REPORT_METRICS = 1
+
+## Synthesis
+export CORNER             = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 800
+
+# Adders go to the final ABC run rather than to the stock FAx1 and HAxp5 map,
+# and synth skips its own ABC pass, for speed at 0.8 ns.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+## Floorplan
+export SCAN_EN_PORT  = scan_en
+export PIN_ORDER     = $(FLOW_ROOT)/flow/asap7/trig_asap7.pins
+export PIN_LAYER_H   = M4
+export PIN_LAYER_V   = M5
+export CORE_SPACE    = 2.16
+export TARGET_UTILIZATION = 58
+export ASPECT        = 1.2
+# Measured on the first placement: the buffers that timing-driven placement
+# removes weigh about as much as those repair_design adds.
+export REPAIR_ALLOWANCE   = 0
+# The platform's tap pitch
+export TAP_DISTANCE  = 25
+
+-include $(WORK_HOME)/core_area.mk
+
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/post_floorplan.tcl
+export PDN_TCL            = $(FLOW_ROOT)/flow/asap7/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+## Placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_ROOT)/flow/common/regions.tcl
+export SEED_SHARE             = 5

@@ -1,0 +1,129 @@
+# Region guides
+#
+# Registers found by name get a seed in their region before global placement,
+# and the placer runs with -incremental: it places the other cells around the
+# seeds with these held, then frees all of them. So the guides are soft. An
+# OpenROAD region would be a fence to the placer, whatever its type. Holding
+# every register left the first pass no room to converge (GPL-0305). A
+# SEED_SHARE of 0 turns the guides off.
+#
+# A guide is a name pattern, an x range and a y range, as shares of the core
+# from its south-west corner. In place of a range:
+#   lane K         the y band of lane K, the span of its pins on the west edge
+#   lanes K L      the bands of lanes K to L
+#   strip          the register strip below lane 0
+#   stage S        the x span of delay-line stage S, of 16 across the core
+# K, L and S are expressions over the pattern's groups (\1, \2). Bits 160 and
+# up of a delay stage carry lane 0's previous sample. The first guide that
+# matches a register is its own.
+
+if {$::env(SEED_SHARE) == 0} {
+  utl::info FLW 920 "Region guides: off."
+  return
+}
+
+set guides {
+  {^u_front/u_input/data\\\[(\d+)\\\]}                     {stage 0}         {lane \1/10}
+  {^u_front/u_stage(\d)_samples/data\\\[(\d+)\\\]}         {stage \1}        {lane \2%160/10}
+  {^u_sample_delay/g_stage\\\[(\d+)\\\]\.stage_data\\\[(\d+)\\\]} {stage \1+4} {lane \2/10}
+  {^u_sample_delay/out_data\\\[(\d+)\\\]}                  {stage 14}        {lane \1/10}
+  {^u_output_stage/smp_out_data\\\[(\d+)\\\]}              {stage 15}        {lane \1/10}
+
+  {^u_front/u_input/history\\\[(\d+)\\\]}                  {0.00 0.20}       {lane \1/10}
+  {^u_front/s1_slope\\\[(\d+)\\\]}                         {0.00 0.20}       {lane \1/13}
+  {^u_front/s1_\w+\\\[(\d+)\\\]}                           {0.00 0.20}       {lane \1}
+  {^u_front/u_stage1_settings/}                               {0.14 0.20}       {0.40 0.60}
+
+  {^u_front/s[23]_\w+\\\[(\d+)\\\]\$_DFF_P_}                {0.20 0.28}       {lane \1}
+  {^u_front/(u_lower_carry|u_upper_carry|u_stage2_settings)/} {0.20 0.28}       {0.45 0.55}
+  {^u_front/(s3_|s4_|u_overrun/)}                            {0.26 0.34}       {0.35 0.65}
+  {^u_front/s5_\w+_term\\\[(\d+)\\\]}                      {0.32 0.42}       {lanes 4*(\1/11) 4*(\1/11)+3}
+  {^u_front/g_interpolator\\\[(\d+)\\\]\.}                  {0.34 0.50}       {lanes 4*\1 4*\1+3}
+  {^u_front/(s[5-8]_|u_stage5_settings/)}                    {0.40 0.50}       {0.40 0.60}
+
+  {^u_(event_file|pair_select|qualifier)/}                   {0.50 0.80}       {0.25 0.75}
+  {^u_(control|limits|holdoff)_copy/}                        {0.60 0.80}       {0.40 0.60}
+  {^u_(mark_merge|output_stage)/}                            {0.80 1.00}       {0.40 0.60}
+
+  {^u_register_port/}                                        {0.00 0.45}       strip
+  {^u_core_control/}                                         {0.35 0.80}       strip
+  {^u_(core|reg)_reset_sync/}                                {0.45 0.55}       strip
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+
+# Lane bands from the west pins
+set lane_bits 10
+set lanes 16
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set low {}
+  set high {}
+  for {set bit 0} {$bit < $lane_bits} {incr bit} {
+    set bterm [$block findBTerm "smp_in_data\[[expr {$lane * $lane_bits + $bit}]\]"]
+    set y [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {([$y yMin] + [$y yMax]) / 2}]
+    if {$low eq "" || $y < $low} { set low $y }
+    if {$high eq "" || $y > $high} { set high $y }
+  }
+  set half_slot [expr {($high - $low) / (2.0 * ($lane_bits - 1))}]
+  set band($lane) [list [expr {$low - $half_slot}] [expr {$high + $half_slot}]]
+}
+set strip [list [$core yMin] [lindex $band(0) 0]]
+
+proc guide_span {spec groups low size} {
+  upvar band band strip strip
+  set spec [string map [list \\1 [lindex $groups 0] \\2 [lindex $groups 1] \\3 [lindex $groups 2]] $spec]
+  switch [lindex $spec 0] {
+    lane  { return $band([expr int([lindex $spec 1])]) }
+    lanes {
+      return [list [lindex $band([expr int([lindex $spec 1])]) 0] [lindex $band([expr int([lindex $spec 2])]) 1]]
+    }
+    strip { return $strip }
+    stage {
+      set stage [expr [lindex $spec 1]]
+      return [list [expr {$low + $size * $stage / 16.0}] [expr {$low + $size * ($stage + 1) / 16.0}]]
+    }
+    default {
+      return [list [expr {$low + $size * [lindex $spec 0]}] [expr {$low + $size * [lindex $spec 1]}]]
+    }
+  }
+}
+
+# Registers by guide
+set guided {}
+foreach cell [all_registers -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  set name [$inst getName]
+  foreach {pattern x_spec y_spec} $guides {
+    set found [regexp -inline $pattern $name]
+    if {[llength $found]} {
+      lappend guided [list $inst [lrange $found 1 end] $x_spec $y_spec]
+      break
+    }
+  }
+}
+
+# Seeds: one register in every few, so that the held cells stay under
+# SEED_SHARE percent of all and the first pass can spread the rest
+set instances [llength [$block getInsts]]
+set every [expr {max(1, int(ceil([llength $guided] / ($instances * $::env(SEED_SHARE) / 100.0))))}]
+expr {srand(7)}
+set seeded 0
+set index 0
+foreach entry $guided {
+  if {[incr index] % $every} continue
+  lassign $entry inst groups x_spec y_spec
+  lassign [guide_span $x_spec $groups [$core xMin] $core_width] x_low x_high
+  lassign [guide_span $y_spec $groups [$core yMin] $core_height] y_low y_high
+  set master [$inst getMaster]
+  set x [expr {$x_low + rand() * max(0, $x_high - $x_low - [$master getWidth])}]
+  set y [expr {$y_low + rand() * max(0, $y_high - $y_low - [$master getHeight])}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  incr seeded
+}
+set ::env(GLOBAL_PLACEMENT_ARGS) [concat [env_var_or_empty GLOBAL_PLACEMENT_ARGS] -incremental]
+utl::info FLW 921 "Region guides: [llength $guided] registers guided, $seeded seeded (one in $every)."

@@ -1,0 +1,54 @@
+# Ongole-TRIG on IHP SG13G2, settings for OpenROAD-flow-scripts
+
+## Design
+export DESIGN_NAME     = trig_top
+export DESIGN_NICKNAME = trig_ihp
+export PLATFORM        = ihp-sg13g2
+
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE      = $(FLOW_ROOT)/constraints/trig_ihp.flow.sdc
+
+export CORNERS = slow fast
+
+export SKIP_REPORT_METRICS = 1
+
+## Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 5333
+
+# ABC's area script is the faster of its two on this kit. The floorplan removes
+# the buffers that ABC leaves, and repair_design buffers afresh.
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+## Floorplan
+export SCAN_EN_PORT  = scan_en
+export PIN_ORDER     = $(FLOW_ROOT)/flow/ihp/trig_ihp.pins
+export PIN_LAYER_H   = Metal3
+export PIN_LAYER_V   = Metal2
+export CORE_SPACE    = 10
+export TARGET_UTILIZATION = 58
+export ASPECT        = 1.2
+# Measured on the first placement without guides: once the ABC buffers had
+# gone, placement and repair_design added 3% of the synthesized area.
+export REPAIR_ALLOWANCE   = 3
+
+-include $(WORK_HOME)/core_area.mk
+
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/post_floorplan.tcl
+export MAKE_TRACKS        = $(FLOW_ROOT)/flow/ihp/make_tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_ROOT)/flow/ihp/fastroute.tcl
+export PDN_TCL            = $(FLOW_ROOT)/flow/ihp/pdn.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+## Placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_ROOT)/flow/common/regions.tcl
+# Guides off. On the first full RTL, seeds on 5% of the cells left placement
+# 1.76 ns worse than without guides (-1.62 against +0.14 ns at the slow
+# corner), and seeds on 1% cost 0.35 ns and hardly held the regions.
+export SEED_SHARE             = 0

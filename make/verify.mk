@@ -1,0 +1,37 @@
+# Verification and sign-off
+#
+#   make bench                 lock, design and bench checks on both levels
+#   make mutants               error-injection runs of the bench (trig_asap7)
+#   make xcheck                four-state simulation: no control output unknown after reset
+#   make early LEVEL=...       constraints and taps of the placed level
+#   make ci                    everything that CI runs
+#   make signoff               every check on both levels (hours)
+
+SIGNOFF ?= signoff
+CI_CORES ?= 7
+
+.PHONY: bench mutants xcheck early ci signoff signoff-trig_asap7 signoff-trig_ihp
+
+bench:
+	$(SIGNOFF) run signoff/trig_asap7.toml --only lock,design,bench --out build/check/trig_asap7.function
+	$(SIGNOFF) run signoff/trig_ihp.toml --only lock,design,bench --out build/check/trig_ihp.function
+
+# The RTL and bench are the same on both levels but for the clock-gate wrapper,
+# so mutants run on one level only.
+mutants:
+	$(SIGNOFF) run signoff/trig_asap7.toml --only mutants --out build/check/trig_asap7.mutants
+
+xcheck:
+	bash scripts/xcheck.sh
+
+early: check-level
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(WORK)/placed.odb --out build/check/$(LEVEL).early
+
+ci:
+	bash scripts/ci_checks.sh $(CI_CORES)
+
+signoff: signoff-trig_asap7 signoff-trig_ihp
+
+signoff-trig_asap7 signoff-trig_ihp: signoff-%:
+	$(MAKE) --no-print-directory place LEVEL=$*
+	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
