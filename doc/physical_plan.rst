@@ -10,16 +10,26 @@ order. The register port, clocks, resets and scan sit on the south edge.
 Outline
 =======
 
-The core is a rectangle 1.2 times as wide (west to east) as it is tall, sized
-for 58% utilization of the synthesized standard-cell area. For a synthesized
-cell area A the core area is A / 0.58, so::
+The die is 1.2 times as wide (west to east) as it is tall, and the core sits
+inside it with an even margin: 2.16 um on ASAP7 (8 rows) and about 10 um on
+IHP, where the block needs no ring. The core is sized so that the cells after
+the first placement fill 58% of it. We start from the synthesized area and add
+what the flow inserts before then: the extra area of the scan flops, one tie
+cell for each tied pin, a buffer for each port, the taps, and an allowance for
+the buffers that placement and repair add. The allowance was measured on the
+first placement: 0% on ASAP7, where timing-driven placement removes about as
+many synthesis buffers as repair puts back, and 3% on IHP. The sides are then
+rounded to rows and sites (``flow/common/size_core.tcl``).
 
-    height = sqrt(A / (0.58 * 1.2))
-    width  = 1.2 * height
+For example, in run trial-2 ASAP7 gave 3,807.8 (cells) + 369.6 (scan) + 1.5
+(ties) + 31.1 (port buffers) + 42.0 (taps) = 4,252 um2, which at 58% needs
+7,331 um2, a core of 94.176 x 77.760 um and a die of 98.496 x 82.080 um. IHP
+gave a core of 1,100.16 x 910.98 um and a die of 1,120.32 x 933.66 um
+(1,046,000 um2 of die, 1,002,000 um2 of core).
 
-The flow computes this from the synthesized netlist (``flow/common/size_core.tcl``)
-and rounds the sides to the placement grid. The figures of each run are in the
-run records.
+The project's floorplan check (``scripts/check_floorplan.py``) accepts 55 to
+61% utilization, because buffering moves with timing by a few points, and 1%
+on the aspect, which covers the rounding.
 
 Regions
 =======
@@ -43,9 +53,17 @@ Regions
      - register port, shadow and status registers, synchronizers
 
 The guides are soft and are found by instance query on the synthesized
-hierarchy. The 160-bit sample delay line runs through the lane bands from west
-to east on the horizontal layers, while the cross-lane logic uses the vertical
-ones.
+hierarchy (``flow/common/regions.tcl``). A guide names registers by instance
+pattern and gives a box as a share of the core, and the lane bands are taken
+from the west pins. One register in four is placed in its box as a seed, and
+the global placer runs incrementally, so it holds the seeds while it places
+everything else and then frees them. We did not use placement regions, because
+the placer treats them as fences whatever their type. On IHP the seeds cost
+1.7 ns at placement (run trial-1), so IHP places without guides until the
+method is reworked.
+
+The 160-bit sample delay line runs through the lane bands from west to east on
+the horizontal layers, while the cross-lane logic uses the vertical ones.
 
 Pins
 ====
@@ -55,7 +73,13 @@ south end, spread over the whole edge, so that the pass-through runs straight
 and each neighbour abuts in its own lane order. ``trg_*`` sits on the east edge
 beside ``smp_out_valid``. The south edge holds the register port at its west
 end, clocks and resets at the centre, and scan at its east end. The pin order
-files are ``flow/asap7/trig_asap7.pins`` and ``flow/ihp/trig_ihp.pins``.
+files are ``flow/asap7/trig_asap7.pins`` and ``flow/ihp/trig_ihp.pins``,
+written by ``flow/common/pin_order.py``. The west and east edges have identical
+slots, so lane k sits at the same height on both sides. Fifteen empty slots at
+the south end keep the lane pins clear of the register strip, and the valid bits
+and the mark sit in a gap between lanes 7 and 8, beside the spine. Each pin
+snaps to the nearest track of its layer (ASAP7 M4 and M5, IHP Metal3 and
+Metal2).
 
 Power grid
 ==========
@@ -78,6 +102,22 @@ clock arrival at the registers, so the input and output registers hang on
 branches balanced to that mean (within 30 ps on ASAP7). ``clk_reg`` serves only
 the south strip.
 
-Every flop is replaced by a scan flop after the floorplan. Eight chains, seven
+Every flop is replaced by its scan twin after the floorplan by an odb script
+(``flow/common/scan_flops.tcl``): SDFH on ASAP7, where DFFHQx4 is barred from
+synthesis because it has no twin, and sdfrbp(q) on IHP, before the grid is
+built. The scan enable goes to ``scan_en`` and the scan input to the flop's own
+D net, so the function is unchanged until the chains are stitched. Eight chains, seven
 on ``clk_core`` and one on ``clk_reg``, are stitched by location after
 placement, and no chain ends on a synchronizer's first stage.
+
+Constraints
+===========
+
+The SDC files are arranged by clock and interface, one for each mode and kit
+(``constraints/``). The two clocks are asynchronous. Every crossing is bounded
+by the faster period with ``set_max_delay -ignore_clock_latency`` and has no
+hold check: with that bound, data held by a handshake settles a cycle before
+the synchronized request that qualifies it arrives. The reset pins are bounded
+by the period of the clock that samples them. The flow reads a third SDC that
+leaves ``scan_en`` free, so that hold repair also covers the shift paths, while
+sign-off holds ``scan_en`` by case analysis in each mode.

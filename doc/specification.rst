@@ -238,7 +238,7 @@ The packer keeps the first four events of a valid block, in the order above, as
 slots 0 to 3. Every further event of the block is dropped and adds 1 to the
 overrun count, a 16-bit count that saturates at 65,535 and is cleared only by a
 core reset. The count takes a block's dropped events at the edge that moves the
-block into stage 4. A block with more than four events is an overrun block.
+block into stage 6. A block with more than four events is an overrun block.
 
 Event file
 ==========
@@ -500,6 +500,20 @@ follows the reset ends the mix.
 
 No port accepts a transfer while the logic behind it is in reset. The register
 port's behaviour at each combination is listed in the interface specification.
+
+Size
+====
+
+The hand-off sheet estimates about 46,000 cells on ASAP7 and 29,000 on IHP,
+and names the event file's depth as the setting that moves the size most. We
+set ``EVENT_DEPTH`` to 24, the largest accepted value, which brings
+``trig_asap7`` nearest its estimate. Synthesis then gives, buffers and ties
+aside, 26,389 cells on ASAP7 and 27,728 on IHP (run trial-2 in the run
+records). IHP lands 4% below its estimate, but ASAP7 lands 43% below. Both kits
+map this RTL to about the same number of cells, while the estimate assumed
+ASAP7 would need 1.6 times as many. We therefore take about 27,000 cells as the
+planned size on ASAP7. Nothing was added to reach the estimate, and no function
+was cut.
 
 Clocking and test
 =================

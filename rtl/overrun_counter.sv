@@ -1,32 +1,54 @@
-// Events of a block split at four, and the saturating count of those dropped
+// Events of a block split at four, and the saturating count of those dropped.
+// The block's total is formed in stage 4, split into kept and dropped in stage
+// 5, and the dropped events reach the count at the edge into stage 6.
 module overrun_counter (
-    input  logic        clk,
-    input  logic        rst,
-    input  logic [4:0]  inner_total,
-    input  logic [1:0]  edge_total,
-    output logic [2:0]  kept,
-    output logic        over,
-    output logic [15:0] count
+    input  logic            clk,
+    input  logic            rst,
+    input  logic [3:0][3:0] quad_total,
+    input  logic [1:0]      edge_total,
+    output logic [2:0]      kept,
+    output logic            over,
+    output logic [15:0]     count
 );
 
+    // Stage 4: total
     logic [5:0] total;
-    logic [4:0] excess;
-    logic [4:0] dropped;
+    logic [5:0] block_total;
 
-    assign total = {1'b0, inner_total} + {4'd0, edge_total};
+    // Lane 0 never has an inner event, so the sum stays below 33
+    assign total = {2'd0, quad_total[0]} + {2'd0, quad_total[1]} + {2'd0, quad_total[2]} + {2'd0, quad_total[3]} + {4'd0, edge_total};
 
-    // Wraps at 32, which gives 28 for a total of 32
-    assign excess = total[4:0] - 5'd4;
-    assign over = total > 6'd4;
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            block_total <= 6'd0;
+        end else begin
+            block_total <= total;
+        end
+    end
 
-    assign kept = (total >= 6'd4) ? 3'd4 : total[2:0];
-    assign dropped = over ? excess : 5'd0;
+    // Stage 5: kept and dropped
+    logic [5:0] excess;
+    logic [5:0] dropped;
 
+    assign excess = block_total - 6'd4;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            kept <= 3'd0;
+            over <= 1'b0;
+            dropped <= 6'd0;
+        end else begin
+            kept <= (block_total >= 6'd4) ? 3'd4 : block_total[2:0];
+            over <= block_total > 6'd4;
+            dropped <= (block_total > 6'd4) ? excess : 6'd0;
+        end
+    end
+
+    // Stage 6: the carry out saturates the count
     logic [16:0] sum;
 
-    assign sum = {1'b0, count} + {12'd0, dropped};
+    assign sum = {1'b0, count} + {11'd0, dropped};
 
-    // The carry out saturates the count
     always_ff @(posedge clk) begin
         if (rst) begin
             count <= 16'd0;

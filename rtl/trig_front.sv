@@ -233,7 +233,7 @@ module trig_front (
     logic        upper_edge;
     logic [15:0] lower_event;
     logic [15:0] upper_event;
-    logic [4:0]  inner_total;
+    logic [3:0][3:0] quad_total;
 
     window_carry u_lower_carry (
         .clk(clk),
@@ -266,12 +266,12 @@ module trig_front (
     event_tally u_tally (
         .lower_inner(lower_inner),
         .upper_inner(upper_inner),
-        .inner_total(inner_total)
+        .quad_total(quad_total)
     );
 
     logic         s3_valid;
     logic         s3_marker;
-    logic [4:0]   s3_inner_total;
+    logic [3:0][3:0] s3_quad_total;
     logic [1:0]   s3_edge_total;
     logic [15:0]  s3_lower_event;
     logic [15:0]  s3_lower_value;
@@ -285,12 +285,12 @@ module trig_front (
         if (rst) begin
             s3_valid <= 1'b0;
             s3_marker <= 1'b0;
-            s3_inner_total <= 5'd0;
+            s3_quad_total <= '0;
             s3_edge_total <= 2'd0;
         end else begin
             s3_valid <= s2_valid;
             s3_marker <= s2_marker;
-            s3_inner_total <= inner_total;
+            s3_quad_total <= quad_total;
             s3_edge_total <= {lower_edge & upper_edge, lower_edge ^ upper_edge};
         end
     end
@@ -313,7 +313,7 @@ module trig_front (
         .data({s3_previous, s3_data})
     );
 
-    // Stage 4: rank and overrun
+    // Stage 4: rank; stages 4 to 6: overrun
     logic [3:0][15:0] slot_select;
     logic [3:0][2:0]  slot_kind;
 
@@ -327,21 +327,19 @@ module trig_front (
         .slot_kind(slot_kind)
     );
 
-    logic [2:0] kept;
-    logic       over;
+    logic [2:0] s5_count;
+    logic       s5_overrun;
 
     overrun_counter u_overrun (
         .clk(clk),
         .rst(rst),
-        .inner_total(s3_inner_total),
+        .quad_total(s3_quad_total),
         .edge_total(s3_edge_total),
-        .kept(kept),
-        .over(over),
+        .kept(s5_count),
+        .over(s5_overrun),
         .count(overrun_count)
     );
 
-    logic             s4_overrun;
-    logic [2:0]       s4_count;
     logic [3:0][15:0] s4_slot_select;
     logic [3:0][2:0]  s4_slot_kind;
     logic [9:0]       s4_previous;
@@ -350,13 +348,9 @@ module trig_front (
         if (rst) begin
             s4_valid <= 1'b0;
             s4_marker <= 1'b0;
-            s4_overrun <= 1'b0;
-            s4_count <= 3'd0;
         end else begin
             s4_valid <= s3_valid;
             s4_marker <= s3_marker;
-            s4_overrun <= over;
-            s4_count <= kept;
         end
     end
 
@@ -415,8 +409,6 @@ module trig_front (
 
     logic             s5_valid;
     logic             s5_marker;
-    logic             s5_overrun;
-    logic [2:0]       s5_count;
     logic [3:0][3:0]  s5_lane;
     logic [3:0][2:0]  s5_kind;
     logic [3:0][10:0] s5_threshold_term;
@@ -427,13 +419,9 @@ module trig_front (
         if (rst) begin
             s5_valid <= 1'b0;
             s5_marker <= 1'b0;
-            s5_overrun <= 1'b0;
-            s5_count <= 3'd0;
         end else begin
             s5_valid <= s4_valid;
             s5_marker <= s4_marker;
-            s5_overrun <= s4_overrun;
-            s5_count <= s4_count;
         end
     end
 
@@ -517,7 +505,7 @@ module trig_front (
     assert property (@(posedge clk) disable iff (rst) ((s1_lower_set & s1_lower_clear) == 16'd0) && ((s1_upper_set & s1_upper_clear) == 16'd0));
 
     for (genvar slot = 0; slot < 4; slot++) begin : g_check
-        assert property (@(posedge clk) disable iff (rst) ((s4_slot_select[slot] & (s4_slot_select[slot] - 16'd1)) == 16'd0) && ((s4_count > 3'(slot)) == (s4_slot_select[slot] != 16'd0)));
+        assert property (@(posedge clk) disable iff (rst) ((s4_slot_select[slot] & (s4_slot_select[slot] - 16'd1)) == 16'd0));
     end
 
 endmodule

@@ -1,6 +1,6 @@
 // Ongole-TRIG window and slew-rate trigger block
 module trig_top #(
-    parameter int EVENT_DEPTH = 16
+    parameter int EVENT_DEPTH = 24
 ) (
     input  logic         clk_core,
     input  logic         rst_core_n,

@@ -7,6 +7,12 @@ synth = "build/trig_ihp/orfs/results/ihp-sg13g2/trig_ihp/base/1_2_yosys.v"
 odb = "build/trig_ihp/orfs/results/ihp-sg13g2/trig_ihp/base/6_final.odb"
 gds = "build/trig_ihp/orfs/results/ihp-sg13g2/trig_ihp/base/6_final.gds"
 
+# Power: the workload run's window of sustained traffic, which the run prints
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 # Modes
 [[mode]]
 name = "func"

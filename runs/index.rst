@@ -1,0 +1,62 @@
+====
+Runs
+====
+
+One row for each flow run that decided something. Slack is ``clk_core`` at the
+slow corner (ASAP7 SS 0.63 V 100 C, IHP slow 1.08 V 125 C), with uncertainty and
+5% derates, from the flow's own timing report. Before the clock tree, clocks
+are ideal and parasitics come from placement estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - trial-1
+     - ``trig_asap7``
+     - detailed placement
+     - +71.6 ps
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 26,707 cells
+     - :doc:`trial_placement`
+   * - trial-1
+     - ``trig_ihp``
+     - detailed placement
+     - -1.624 ns
+     - -103.6 ns (166 endpoints)
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - :doc:`trial_placement`
+   * - trial-2
+     - ``trig_asap7``
+     - detailed placement
+     - +124.2 ps
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 94.2 x 77.8 um core, 57.3%
+     - :doc:`trial_placement`
+   * - trial-2
+     - ``trig_ihp``
+     - detailed placement
+     - +0.268 ns
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 1,100.2 x 911.0 um core, 58.2%
+     - :doc:`trial_placement`
