@@ -31,7 +31,7 @@ signoff_step() {
     step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"' _ "$@"
 }
 
-signoff_step asap7_function signoff/trig_asap7.toml --only lock,design,bench --out build/ci/trig_asap7.function
+signoff_step asap7_function signoff/trig_asap7.toml --only lock,design,bench,coverage --out build/ci/trig_asap7.function
 signoff_step ihp_function signoff/trig_ihp.toml --only lock,design,bench --out build/ci/trig_ihp.function
 step xcheck bash scripts/xcheck.sh
 
