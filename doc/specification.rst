@@ -515,6 +515,34 @@ ASAP7 would need 1.6 times as many. We therefore take about 27,000 cells as the
 planned size on ASAP7. Nothing was added to reach the estimate, and no function
 was cut.
 
+Outline
+=======
+
+The outline is a rectangle 1.2 times as wide as it is tall, sized so that the
+cells fill 58% of the core after the first placement. The derivation is in the
+physical plan, section Outline. At ``EVENT_DEPTH`` = 24 (run trial-2) it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core
+     - core area
+     - die
+     - die area
+   * - ``trig_asap7``
+     - 94.176 x 77.760 um
+     - 7,323.1 um2
+     - 98.496 x 82.080 um
+     - 8,084.6 um2
+   * - ``trig_ihp``
+     - 1,100.16 x 910.98 um
+     - 1,002,223.8 um2
+     - 1,120.32 x 933.66 um
+     - 1,045,998.0 um2
+
+These are the figures to add to the limits when the RTL is frozen.
+
 Clocking and test
 =================
 
