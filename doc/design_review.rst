@@ -80,16 +80,16 @@ to come.
      - serious
      - Stage 6 holds the magnitudes and the first quotient bit, stages 7 and 8
        two bits each.
-     - placed timing of stages 6 to 8 on both kits (runs record of the trial
-       netlist)
+     - placed timing of stages 6 to 8 on both kits, run trial-2: at least
+       +120 ps (ASAP7) and +0.85 ns (IHP)
    * - R9
      - The qualifier's subtraction, two compares and AND took 5.38 to 5.78 ns on
        IHP.
      - moderate
      - The interval has stage 11 and the compare stage 12, as three-operand
        sums. L is 15.
-     - placed timing of stages 11 to 13 on IHP (runs record of the trial
-       netlist)
+     - placed timing of stages 11 to 13 on IHP, run trial-2: at least
+       +0.92 ns
    * - R10
      - The block took the whole 3% IR-drop limit, while chip and block drops
        add.
@@ -111,8 +111,8 @@ to come.
      - The event file read loop with a binary pointer was 5.3 to 5.9 ns on IHP.
      - near miss
      - One-hot pointers.
-     - placed timing of the event file on IHP (runs record of the trial
-       netlist)
+     - placed timing of the event file on IHP, run trial-2: +0.69 ns (write)
+       and +0.63 ns (read and pairing)
    * - S1
      - L = -100, U = 100, H = 20, state below; the signal goes -150, then 90
        for 1,000 samples, then 150. With one three-valued state, 90 keeps

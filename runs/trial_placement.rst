@@ -96,6 +96,50 @@ The cell count with ``EVENT_DEPTH`` at its largest legal value is 26,389 on
 ASAP7, 43% below the plan, while IHP lands 4% below its 29,000. Nothing is
 padded or cut to close the gap; the specification records the measured size.
 
+Stage timing for the design review
+----------------------------------
+
+The design review asked for the placed timing of the interpolator stages (R8),
+the qualifier stages (R9) and the event file (R12) at the slow corner on both
+kits. ``scripts/stage_timing.tcl`` reads the placed database of trial-2 with
+the functional SDC (placement parasitics, ideal clocks) and gives the worst
+slack into each stage's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ASAP7 (ps)
+     - IHP (ns)
+   * - 6, interpolator magnitudes and first bit
+     - +120.6
+     - +1.421
+   * - 7, interpolator
+     - +161.0
+     - +0.846
+   * - 8, interpolator fraction
+     - +242.6
+     - +2.448
+   * - 9, event file write
+     - +205.8
+     - +0.686
+   * - 10, event file read and pairing
+     - +135.8
+     - +0.629
+   * - 11, interval
+     - +365.4
+     - +1.576
+   * - 12, compare
+     - +341.6
+     - +1.714
+   * - 13, holdoff and merge
+     - +351.4
+     - +0.916
+
+Every stage that the review named fits its cycle at placement on both kits,
+with the one-hot event file pointers and the split interpolator and qualifier.
+These figures come before the clock tree and routing, which will move them.
+
 Not run: clock tree, routing, hold, and the plan's IR-drop feed.
 
 .. image:: images/trial_asap7_placed.png
