@@ -101,9 +101,10 @@ Stage timing for the design review
 
 The design review asked for the placed timing of the interpolator stages (R8),
 the qualifier stages (R9) and the event file (R12) at the slow corner on both
-kits. ``scripts/stage_timing.tcl`` reads the placed database of trial-2 with
-the functional SDC (placement parasitics, ideal clocks) and gives the worst
-slack into each stage's registers:
+kits. ``scripts/stage_timing.tcl`` reads a placed database of the trial-2 RTL
+(placed again with the scan chains stitched, the first step of the routing
+pass) with the functional SDC, placement parasitics and ideal clocks, and
+gives the worst slack into each stage's registers:
 
 .. list-table::
    :header-rows: 1
