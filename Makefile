@@ -2,6 +2,7 @@
 
 LEVEL     ?= trig_asap7
 LEVELS    := trig_asap7 trig_ihp
+STAGES    := synth floorplan place cts route final
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
@@ -22,12 +23,13 @@ RESULTS    := $(ORFS_WORK)/results/$(PLATFORM_$(KIT))/$(LEVEL)/base
 CONFIG     := flow/$(KIT)/config.mk
 STAMPS     := $(WORK)/stamps
 
-.PHONY: help check-level synth floorplan place clean-flow check-floorplan image timing $(foreach stage,synth floorplan place,$(stage)-all $(stage)-trig_asap7 $(stage)-trig_ihp)
+.PHONY: help check-level synth floorplan place cts route final clean-flow check-floorplan image timing $(foreach stage,$(STAGES),$(stage)-all $(stage)-trig_asap7 $(stage)-trig_ihp)
 help:
-	@echo "make synth|floorplan|place LEVEL=trig_asap7|trig_ihp   one stage of one level"
+	@echo "make synth|floorplan|place|cts|route|final LEVEL=trig_asap7|trig_ihp"
+	@echo "                                                       one stage of one level, with those before it"
 	@echo "make place-all                                         both levels, side by side with -j2"
 	@echo "make timing LEVEL=...                                  placed setup timing, func mode, slow corner"
-	@echo "make image LEVEL=...                                   picture of the placement, build/LEVEL/placed.png"
+	@echo "make image LEVEL=... [IMAGE_OF=final]                  picture of the cells, build/LEVEL/placed.png"
 	@echo "make check-floorplan LEVEL=...                         floorplan and scan check of build/LEVEL/placed.odb"
 	@echo "make clean-flow LEVEL=...                              drop a level's flow results"
 
@@ -41,7 +43,9 @@ config_section = sed -n '/^\#\# $(1)$$/,/^\#\# /p' $(CONFIG)
 SYNTH_INPUTS     = $(rtl_files) constraints/$(LEVEL).flow.sdc
 FLOORPLAN_INPUTS = $(addprefix flow/common/,size_core.tcl scan_twins.tcl scan_flops.tcl pins.tcl post_floorplan.tcl) \
                    $(wildcard flow/$(KIT)/*.tcl flow/$(KIT)/*.pins)
-PLACE_INPUTS     = flow/common/regions.tcl
+PLACE_INPUTS     = flow/common/regions.tcl flow/common/scan_twins.tcl flow/common/scan_chains.tcl
+CTS_INPUTS       = flow/common/pre_cts.tcl flow/common/post_cts.tcl
+FINAL_INPUTS     = flow/common/scan_report.py
 
 ifneq ($(KIT),)
 ifneq ($(wildcard $(DESIGN_JSON)),)
@@ -51,6 +55,11 @@ FLOORPLAN_HASH := $(shell { echo $(SYNTH_HASH); $(call config_section,Floorplan)
                 cat $(FLOORPLAN_INPUTS); } | sha256sum | cut -c1-16)
 PLACE_HASH := $(shell { echo $(FLOORPLAN_HASH); $(call config_section,Placement); \
                 cat $(PLACE_INPUTS); } | sha256sum | cut -c1-16)
+CTS_HASH := $(shell { echo $(PLACE_HASH); $(call config_section,Clock tree); \
+                cat $(CTS_INPUTS); } | sha256sum | cut -c1-16)
+ROUTE_HASH := $(shell { echo $(CTS_HASH); $(call config_section,Routing); } | sha256sum | cut -c1-16)
+FINAL_HASH := $(shell { echo $(ROUTE_HASH); $(call config_section,Finishing); \
+                cat $(FINAL_INPUTS); } | sha256sum | cut -c1-16)
 endif
 endif
 
@@ -67,8 +76,8 @@ check-level:
 synth: check-level $(STAMPS)/synth.$(SYNTH_HASH)
 $(STAMPS)/synth.$(SYNTH_HASH):
 	mkdir -p $(STAMPS)
-	rm -f $(STAMPS)/synth.* $(STAMPS)/floorplan.* $(STAMPS)/place.*
-	$(ORFS) clean_synth clean_floorplan clean_place
+	rm -f $(STAMPS)/*
+	$(ORFS) clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
 	$(ORFS) synth
 	cp $(RESULTS)/1_2_yosys.v $(WORK)/synth.v
 	touch $@
@@ -76,8 +85,8 @@ $(STAMPS)/synth.$(SYNTH_HASH):
 # Floorplan: the core is sized from the synthesized netlist first
 floorplan: check-level $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 $(STAMPS)/floorplan.$(FLOORPLAN_HASH): | $(STAMPS)/synth.$(SYNTH_HASH)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.*
-	$(ORFS) clean_floorplan clean_place
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/final.*
+	$(ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
 	rm -f $(ORFS_WORK)/core_area.mk
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/size_core.tcl RUN_LOG_NAME_STEM=2_0_size_core \
 	  CORE_AREA_FILE=$(ORFS_WORK)/core_area.mk
@@ -88,12 +97,43 @@ $(STAMPS)/floorplan.$(FLOORPLAN_HASH): | $(STAMPS)/synth.$(SYNTH_HASH)
 # Placement, judged by the floorplan check
 place: check-level $(STAMPS)/place.$(PLACE_HASH)
 $(STAMPS)/place.$(PLACE_HASH): | $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
-	rm -f $(STAMPS)/place.*
-	$(ORFS) clean_place
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/final.*
+	$(ORFS) clean_place clean_cts clean_route clean_finish
 	$(ORFS) place
 	cp $(RESULTS)/3_3_place_gp.odb $(WORK)/global_placed.odb
 	cp $(RESULTS)/3_place.odb $(WORK)/placed.odb
 	$(MAKE) --no-print-directory check-floorplan LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR)
+	touch $@
+
+# Clock trees, with timing repaired against them
+cts: check-level $(STAMPS)/cts.$(CTS_HASH)
+$(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/place.$(PLACE_HASH)
+	rm -f $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/final.*
+	$(ORFS) clean_cts clean_route clean_finish
+	$(ORFS) cts
+	cp $(RESULTS)/4_cts.odb $(WORK)/cts.odb
+	touch $@
+
+# Global and detailed routing, antenna repair and fill cells
+route: check-level $(STAMPS)/route.$(ROUTE_HASH)
+$(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
+	rm -f $(STAMPS)/route.* $(STAMPS)/final.*
+	$(ORFS) clean_route clean_finish
+	$(ORFS) route
+	cp $(RESULTS)/5_route.odb $(WORK)/routed.odb
+	touch $@
+
+# Final database and GDS, with the scan chain list and a picture
+final: check-level $(STAMPS)/final.$(FINAL_HASH)
+$(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(STAMPS)/final.*
+	$(ORFS) clean_finish
+	$(ORFS) finish
+	cp $(RESULTS)/6_final.odb $(WORK)/final.odb
+	cp $(RESULTS)/6_final.gds $(WORK)/final.gds
+	$(OPENROAD) -exit -no_splash -python flow/common/scan_report.py --kit $(KIT) \
+	  $(WORK)/final.odb $(WORK)/scan_chains.txt
+	$(MAKE) --no-print-directory image LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) IMAGE_OF=final
 	touch $@
 
 # Setup timing of the placed level, functional mode at the slow corner
@@ -101,17 +141,17 @@ timing: check-level
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
 	  TIMING_ODB=$(WORK)/placed.odb TIMING_SDC=$(CURDIR)/constraints/$(LEVEL).func.sdc | tee $(WORK)/placed_timing.txt
 
-# Picture of the placed level
+# Picture of the placed level, or of another saved stage
+IMAGE_OF ?= placed
 image: check-level
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/layout_image.tcl RUN_LOG_NAME_STEM=layout_image \
-	  IMAGE_ODB=$(WORK)/placed.odb IMAGE_PNG=$(WORK)/placed.png
+	  IMAGE_ODB=$(WORK)/$(IMAGE_OF).odb IMAGE_PNG=$(WORK)/$(IMAGE_OF).png
 
 check-floorplan: check-level
 	$(OPENROAD) -exit -no_splash -threads $(NUM_CORES) -python scripts/check_floorplan.py \
 	  --kit $(KIT) --config $(CONFIG) --pins flow/$(KIT)/$(LEVEL).pins $(WORK)/placed.odb
 
 # Both levels; make -j2 runs them side by side
-STAGES := synth floorplan place
 $(foreach stage,$(STAGES),$(eval $(stage)-all: $(addprefix $(stage)-,$(LEVELS))))
 $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): ; $$(MAKE) --no-print-directory $(stage) LEVEL=$(level))))
 

@@ -33,5 +33,5 @@ ci:
 signoff: signoff-trig_asap7 signoff-trig_ihp
 
 signoff-trig_asap7 signoff-trig_ihp: signoff-%:
-	$(MAKE) --no-print-directory place LEVEL=$*
+	$(MAKE) --no-print-directory final LEVEL=$*
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*

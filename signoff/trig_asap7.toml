@@ -3,15 +3,45 @@ include = "signoff/trig_asap7.limits.toml"
 design = "designs/trig_asap7.json"
 
 [files]
-synth = "build/trig_asap7/orfs/results/asap7/trig_asap7/base/1_2_yosys.v"
-odb = "build/trig_asap7/orfs/results/asap7/trig_asap7/base/6_final.odb"
-gds = "build/trig_asap7/orfs/results/asap7/trig_asap7/base/6_final.gds"
+synth = "build/trig_asap7/synth.v"
+odb = "build/trig_asap7/final.odb"
+gds = "build/trig_asap7/final.gds"
 
 # Power: the workload run's window of sustained traffic, which the run prints
 [power]
-workload = "test=workload"
+workload = "test=workload,reg_period_ns=10"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+# Fed only where the chip's M8 straps, every 16 um for each net, cross
+# the block's M7 pins; written by flow/common/power_feed.py --pitch 16
+sources.VDD = [
+    ["M7", 5.532, 4.0], ["M7", 16.332, 4.0], ["M7", 27.132, 4.0], ["M7", 37.932, 4.0],
+    ["M7", 48.732, 4.0], ["M7", 59.532, 4.0], ["M7", 70.332, 4.0], ["M7", 81.132, 4.0],
+    ["M7", 91.932, 4.0], ["M7", 5.532, 20.0], ["M7", 16.332, 20.0], ["M7", 27.132, 20.0],
+    ["M7", 37.932, 20.0], ["M7", 48.732, 20.0], ["M7", 59.532, 20.0], ["M7", 70.332, 20.0],
+    ["M7", 81.132, 20.0], ["M7", 91.932, 20.0], ["M7", 5.532, 36.0], ["M7", 16.332, 36.0],
+    ["M7", 27.132, 36.0], ["M7", 37.932, 36.0], ["M7", 48.732, 36.0], ["M7", 59.532, 36.0],
+    ["M7", 70.332, 36.0], ["M7", 81.132, 36.0], ["M7", 91.932, 36.0], ["M7", 5.532, 52.0],
+    ["M7", 16.332, 52.0], ["M7", 27.132, 52.0], ["M7", 37.932, 52.0], ["M7", 48.732, 52.0],
+    ["M7", 59.532, 52.0], ["M7", 70.332, 52.0], ["M7", 81.132, 52.0], ["M7", 91.932, 52.0],
+    ["M7", 5.532, 68.0], ["M7", 16.332, 68.0], ["M7", 27.132, 68.0], ["M7", 37.932, 68.0],
+    ["M7", 48.732, 68.0], ["M7", 59.532, 68.0], ["M7", 70.332, 68.0], ["M7", 81.132, 68.0],
+    ["M7", 91.932, 68.0],
+]
+sources.VSS = [
+    ["M7", 4.86, 12.0], ["M7", 15.66, 12.0], ["M7", 26.46, 12.0], ["M7", 37.26, 12.0],
+    ["M7", 48.06, 12.0], ["M7", 58.86, 12.0], ["M7", 69.66, 12.0], ["M7", 80.46, 12.0],
+    ["M7", 91.26, 12.0], ["M7", 4.86, 28.0], ["M7", 15.66, 28.0], ["M7", 26.46, 28.0],
+    ["M7", 37.26, 28.0], ["M7", 48.06, 28.0], ["M7", 58.86, 28.0], ["M7", 69.66, 28.0],
+    ["M7", 80.46, 28.0], ["M7", 91.26, 28.0], ["M7", 4.86, 44.0], ["M7", 15.66, 44.0],
+    ["M7", 26.46, 44.0], ["M7", 37.26, 44.0], ["M7", 48.06, 44.0], ["M7", 58.86, 44.0],
+    ["M7", 69.66, 44.0], ["M7", 80.46, 44.0], ["M7", 91.26, 44.0], ["M7", 4.86, 60.0],
+    ["M7", 15.66, 60.0], ["M7", 26.46, 60.0], ["M7", 37.26, 60.0], ["M7", 48.06, 60.0],
+    ["M7", 58.86, 60.0], ["M7", 69.66, 60.0], ["M7", 80.46, 60.0], ["M7", 91.26, 60.0],
+    ["M7", 4.86, 76.0], ["M7", 15.66, 76.0], ["M7", 26.46, 76.0], ["M7", 37.26, 76.0],
+    ["M7", 48.06, 76.0], ["M7", 58.86, 76.0], ["M7", 69.66, 76.0], ["M7", 80.46, 76.0],
+    ["M7", 91.26, 76.0],
+]
 
 # Modes
 [[mode]]

@@ -3,15 +3,67 @@ include = "signoff/trig_ihp.limits.toml"
 design = "designs/trig_ihp.json"
 
 [files]
-synth = "build/trig_ihp/orfs/results/ihp-sg13g2/trig_ihp/base/1_2_yosys.v"
-odb = "build/trig_ihp/orfs/results/ihp-sg13g2/trig_ihp/base/6_final.odb"
-gds = "build/trig_ihp/orfs/results/ihp-sg13g2/trig_ihp/base/6_final.gds"
+synth = "build/trig_ihp/synth.v"
+odb = "build/trig_ihp/final.odb"
+gds = "build/trig_ihp/final.gds"
 
 # Power: the workload run's window of sustained traffic, which the run prints
 [power]
-workload = "test=workload"
+workload = "test=workload,reg_period_ns=20"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+# Fed only where the chip's TopMetal2 straps, every 151.2 um for each net, cross
+# the block's TopMetal1 pins; written by flow/common/power_feed.py --pitch 151.2
+sources.VDD = [
+    ["TopMetal1", 31.68, 37.8], ["TopMetal1", 107.28, 37.8], ["TopMetal1", 182.88, 37.8], ["TopMetal1", 258.48, 37.8],
+    ["TopMetal1", 334.08, 37.8], ["TopMetal1", 409.68, 37.8], ["TopMetal1", 485.28, 37.8], ["TopMetal1", 560.88, 37.8],
+    ["TopMetal1", 636.48, 37.8], ["TopMetal1", 712.08, 37.8], ["TopMetal1", 787.68, 37.8], ["TopMetal1", 863.28, 37.8],
+    ["TopMetal1", 938.88, 37.8], ["TopMetal1", 1014.48, 37.8], ["TopMetal1", 1090.08, 37.8], ["TopMetal1", 31.68, 189.0],
+    ["TopMetal1", 107.28, 189.0], ["TopMetal1", 182.88, 189.0], ["TopMetal1", 258.48, 189.0], ["TopMetal1", 334.08, 189.0],
+    ["TopMetal1", 409.68, 189.0], ["TopMetal1", 485.28, 189.0], ["TopMetal1", 560.88, 189.0], ["TopMetal1", 636.48, 189.0],
+    ["TopMetal1", 712.08, 189.0], ["TopMetal1", 787.68, 189.0], ["TopMetal1", 863.28, 189.0], ["TopMetal1", 938.88, 189.0],
+    ["TopMetal1", 1014.48, 189.0], ["TopMetal1", 1090.08, 189.0], ["TopMetal1", 31.68, 340.2], ["TopMetal1", 107.28, 340.2],
+    ["TopMetal1", 182.88, 340.2], ["TopMetal1", 258.48, 340.2], ["TopMetal1", 334.08, 340.2], ["TopMetal1", 409.68, 340.2],
+    ["TopMetal1", 485.28, 340.2], ["TopMetal1", 560.88, 340.2], ["TopMetal1", 636.48, 340.2], ["TopMetal1", 712.08, 340.2],
+    ["TopMetal1", 787.68, 340.2], ["TopMetal1", 863.28, 340.2], ["TopMetal1", 938.88, 340.2], ["TopMetal1", 1014.48, 340.2],
+    ["TopMetal1", 1090.08, 340.2], ["TopMetal1", 31.68, 491.4], ["TopMetal1", 107.28, 491.4], ["TopMetal1", 182.88, 491.4],
+    ["TopMetal1", 258.48, 491.4], ["TopMetal1", 334.08, 491.4], ["TopMetal1", 409.68, 491.4], ["TopMetal1", 485.28, 491.4],
+    ["TopMetal1", 560.88, 491.4], ["TopMetal1", 636.48, 491.4], ["TopMetal1", 712.08, 491.4], ["TopMetal1", 787.68, 491.4],
+    ["TopMetal1", 863.28, 491.4], ["TopMetal1", 938.88, 491.4], ["TopMetal1", 1014.48, 491.4], ["TopMetal1", 1090.08, 491.4],
+    ["TopMetal1", 31.68, 642.6], ["TopMetal1", 107.28, 642.6], ["TopMetal1", 182.88, 642.6], ["TopMetal1", 258.48, 642.6],
+    ["TopMetal1", 334.08, 642.6], ["TopMetal1", 409.68, 642.6], ["TopMetal1", 485.28, 642.6], ["TopMetal1", 560.88, 642.6],
+    ["TopMetal1", 636.48, 642.6], ["TopMetal1", 712.08, 642.6], ["TopMetal1", 787.68, 642.6], ["TopMetal1", 863.28, 642.6],
+    ["TopMetal1", 938.88, 642.6], ["TopMetal1", 1014.48, 642.6], ["TopMetal1", 1090.08, 642.6], ["TopMetal1", 31.68, 793.8],
+    ["TopMetal1", 107.28, 793.8], ["TopMetal1", 182.88, 793.8], ["TopMetal1", 258.48, 793.8], ["TopMetal1", 334.08, 793.8],
+    ["TopMetal1", 409.68, 793.8], ["TopMetal1", 485.28, 793.8], ["TopMetal1", 560.88, 793.8], ["TopMetal1", 636.48, 793.8],
+    ["TopMetal1", 712.08, 793.8], ["TopMetal1", 787.68, 793.8], ["TopMetal1", 863.28, 793.8], ["TopMetal1", 938.88, 793.8],
+    ["TopMetal1", 1014.48, 793.8], ["TopMetal1", 1090.08, 793.8],
+]
+sources.VSS = [
+    ["TopMetal1", 23.68, 113.4], ["TopMetal1", 99.28, 113.4], ["TopMetal1", 174.88, 113.4], ["TopMetal1", 250.48, 113.4],
+    ["TopMetal1", 326.08, 113.4], ["TopMetal1", 401.68, 113.4], ["TopMetal1", 477.28, 113.4], ["TopMetal1", 552.88, 113.4],
+    ["TopMetal1", 628.48, 113.4], ["TopMetal1", 704.08, 113.4], ["TopMetal1", 779.68, 113.4], ["TopMetal1", 855.28, 113.4],
+    ["TopMetal1", 930.88, 113.4], ["TopMetal1", 1006.48, 113.4], ["TopMetal1", 1082.08, 113.4], ["TopMetal1", 23.68, 264.6],
+    ["TopMetal1", 99.28, 264.6], ["TopMetal1", 174.88, 264.6], ["TopMetal1", 250.48, 264.6], ["TopMetal1", 326.08, 264.6],
+    ["TopMetal1", 401.68, 264.6], ["TopMetal1", 477.28, 264.6], ["TopMetal1", 552.88, 264.6], ["TopMetal1", 628.48, 264.6],
+    ["TopMetal1", 704.08, 264.6], ["TopMetal1", 779.68, 264.6], ["TopMetal1", 855.28, 264.6], ["TopMetal1", 930.88, 264.6],
+    ["TopMetal1", 1006.48, 264.6], ["TopMetal1", 1082.08, 264.6], ["TopMetal1", 23.68, 415.8], ["TopMetal1", 99.28, 415.8],
+    ["TopMetal1", 174.88, 415.8], ["TopMetal1", 250.48, 415.8], ["TopMetal1", 326.08, 415.8], ["TopMetal1", 401.68, 415.8],
+    ["TopMetal1", 477.28, 415.8], ["TopMetal1", 552.88, 415.8], ["TopMetal1", 628.48, 415.8], ["TopMetal1", 704.08, 415.8],
+    ["TopMetal1", 779.68, 415.8], ["TopMetal1", 855.28, 415.8], ["TopMetal1", 930.88, 415.8], ["TopMetal1", 1006.48, 415.8],
+    ["TopMetal1", 1082.08, 415.8], ["TopMetal1", 23.68, 567.0], ["TopMetal1", 99.28, 567.0], ["TopMetal1", 174.88, 567.0],
+    ["TopMetal1", 250.48, 567.0], ["TopMetal1", 326.08, 567.0], ["TopMetal1", 401.68, 567.0], ["TopMetal1", 477.28, 567.0],
+    ["TopMetal1", 552.88, 567.0], ["TopMetal1", 628.48, 567.0], ["TopMetal1", 704.08, 567.0], ["TopMetal1", 779.68, 567.0],
+    ["TopMetal1", 855.28, 567.0], ["TopMetal1", 930.88, 567.0], ["TopMetal1", 1006.48, 567.0], ["TopMetal1", 1082.08, 567.0],
+    ["TopMetal1", 23.68, 718.2], ["TopMetal1", 99.28, 718.2], ["TopMetal1", 174.88, 718.2], ["TopMetal1", 250.48, 718.2],
+    ["TopMetal1", 326.08, 718.2], ["TopMetal1", 401.68, 718.2], ["TopMetal1", 477.28, 718.2], ["TopMetal1", 552.88, 718.2],
+    ["TopMetal1", 628.48, 718.2], ["TopMetal1", 704.08, 718.2], ["TopMetal1", 779.68, 718.2], ["TopMetal1", 855.28, 718.2],
+    ["TopMetal1", 930.88, 718.2], ["TopMetal1", 1006.48, 718.2], ["TopMetal1", 1082.08, 718.2], ["TopMetal1", 23.68, 869.4],
+    ["TopMetal1", 99.28, 869.4], ["TopMetal1", 174.88, 869.4], ["TopMetal1", 250.48, 869.4], ["TopMetal1", 326.08, 869.4],
+    ["TopMetal1", 401.68, 869.4], ["TopMetal1", 477.28, 869.4], ["TopMetal1", 552.88, 869.4], ["TopMetal1", 628.48, 869.4],
+    ["TopMetal1", 704.08, 869.4], ["TopMetal1", 779.68, 869.4], ["TopMetal1", 855.28, 869.4], ["TopMetal1", 930.88, 869.4],
+    ["TopMetal1", 1006.48, 869.4], ["TopMetal1", 1082.08, 869.4],
+]
 
 # Modes
 [[mode]]

@@ -60,3 +60,19 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY_LB_ADDON = 0.10
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_ROOT)/flow/common/regions.tcl
 export SEED_SHARE             = 5
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/common/scan_chains.tcl
+
+## Clock tree
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on
+# M5 and above (19 ohm/um or less).
+export CLOCK_WIRE_LAYER       = M5
+export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/common/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_ROOT)/flow/common/post_cts.tcl
+export FLOW_SDC               = $(FLOW_ROOT)/constraints/trig_asap7.flow.sdc
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
+## Routing
+
+## Finishing

@@ -52,3 +52,20 @@ export PRE_GLOBAL_PLACE_TCL   = $(FLOW_ROOT)/flow/common/regions.tcl
 # 1.76 ns worse than without guides (-1.62 against +0.14 ns at the slow
 # corner), and seeds on 1% cost 0.35 ns and hardly held the regions.
 export SEED_SHARE             = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/common/scan_chains.tcl
+
+## Clock tree
+# Liberty's fanout limit of 8 binds the tree as well.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_ROOT)/flow/common/post_cts.tcl
+export FLOW_SDC               = $(FLOW_ROOT)/constraints/trig_ihp.flow.sdc
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.03
+
+## Routing
+
+## Finishing
+# Plain fill only: decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
