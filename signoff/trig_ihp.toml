@@ -102,6 +102,19 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 12.0]
 
+# Scan ports in functional mode. scan_in reaches only scan inputs, which
+# scan_en = 0 cuts off, and scan_out is the last flop of its chain; both take
+# the sample interface's budgets, and chain 7 the register port's.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.1]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.65]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -115,3 +128,29 @@ scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "reset pins, asynchronous at the boundary, each through a two-flop synchronizer into its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.load_req", "u_register_port.snap_req", "u_core_control.load_ack", "u_core_control.snap_ack", "u_core_control.core_running", "u_core_control.core_ready"]
+reason = "the load and snapshot handshakes and the core's running and ready flags, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.set_*"]
+reason = "shadow settings, held by the load handshake; each stage's copy loads when the marker that the synchronized load request started reaches it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.event_index"]
+reason = "event log index, held while the snapshot request is up; read at the edge that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_control.snap_status", "u_core_control.snap_overrun", "u_core_control.snap_marks", "u_core_control.snap_entry"]
+reason = "status snapshot, held by the core from its answer until the next request; captured into reg_rdata at the edge where the synchronized answer is seen"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest register field is 24 bits (WIDTH_MIN and WIDTH_MAX), so write data bits 31 to 24 are never stored"
