@@ -60,3 +60,23 @@ are ideal and parasitics come from placement estimates.
      - not run
      - 1,100.2 x 911.0 um core, 58.2%
      - :doc:`trial_placement`
+   * - pass-1
+     - ``trig_ihp``
+     - GDS, whole sign-off
+     - -0.258 ns
+     - -1.223 ns (15 endpoints)
+     - -0.014 ns (fast)
+     - 0
+     - 0
+     - 38,109 cells, 64.6%
+     - :doc:`pass1`
+   * - pass-1
+     - ``trig_asap7``
+     - detailed routing (not finished)
+     - +10.7 ps at global route
+     - 0
+     - +10.0 ps at global route
+     - 0
+     - 1,583 router violations in pass 3
+     - 33,701 cells, 65.8%
+     - :doc:`pass1`
