@@ -23,10 +23,11 @@ RESULTS    := $(ORFS_WORK)/results/$(PLATFORM_$(KIT))/$(LEVEL)/base
 CONFIG     := flow/$(KIT)/config.mk
 STAMPS     := $(WORK)/stamps
 
-.PHONY: help check-level synth floorplan place cts route final clean-flow check-floorplan image timing $(foreach stage,$(STAGES),$(stage)-all $(stage)-trig_asap7 $(stage)-trig_ihp)
+.PHONY: help check-level synth floorplan place cts route final eco clean-flow check-floorplan image timing $(foreach stage,$(STAGES),$(stage)-all $(stage)-trig_asap7 $(stage)-trig_ihp)
 help:
 	@echo "make synth|floorplan|place|cts|route|final LEVEL=trig_asap7|trig_ihp"
 	@echo "                                                       one stage of one level, with those before it"
+	@echo "make eco LEVEL=trig_ihp                                timing ECO on the final database, build/LEVEL/eco.odb and eco.gds"
 	@echo "make place-all                                         both levels, side by side with -j2"
 	@echo "make timing LEVEL=...                                  placed setup timing, func mode, slow corner"
 	@echo "make image LEVEL=... [IMAGE_OF=final]                  picture of the cells, build/LEVEL/placed.png"
@@ -46,6 +47,7 @@ FLOORPLAN_INPUTS = $(addprefix flow/common/,size_core.tcl scan_twins.tcl scan_fl
 PLACE_INPUTS     = flow/common/regions.tcl flow/common/scan_twins.tcl flow/common/scan_chains.tcl
 CTS_INPUTS       = flow/common/pre_cts.tcl flow/common/post_cts.tcl
 FINAL_INPUTS     = flow/common/scan_report.py
+ECO_INPUTS       = flow/common/eco.tcl
 
 ifneq ($(KIT),)
 ifneq ($(wildcard $(DESIGN_JSON)),)
@@ -60,6 +62,7 @@ CTS_HASH := $(shell { echo $(PLACE_HASH); $(call config_section,Clock tree); \
 ROUTE_HASH := $(shell { echo $(CTS_HASH); $(call config_section,Routing); } | sha256sum | cut -c1-16)
 FINAL_HASH := $(shell { echo $(ROUTE_HASH); $(call config_section,Finishing); \
                 cat $(FINAL_INPUTS); } | sha256sum | cut -c1-16)
+ECO_HASH := $(shell { echo $(FINAL_HASH); cat $(ECO_INPUTS); } | sha256sum | cut -c1-16)
 endif
 endif
 
@@ -134,6 +137,25 @@ $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	$(OPENROAD) -exit -no_splash -python flow/common/scan_report.py --kit $(KIT) \
 	  $(WORK)/final.odb $(WORK)/scan_chains.txt
 	$(MAKE) --no-print-directory image LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) IMAGE_OF=final
+	touch $@
+
+# Timing ECO on the final database, IHP only
+# The ECO reads sign-off's SPEF of final.odb, one a corner. A sign-off run of
+# eco.odb overwrites its parasitics folder, so the ECO takes them from a copy.
+ECO_SPEF_DIR ?= $(WORK)/final_parasitics
+ECO_RESULTS  := $(ORFS_WORK)/results/$(PLATFORM_$(KIT))/$(LEVEL)/eco
+eco: check-level $(STAMPS)/eco.$(ECO_HASH)
+$(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/final.$(FINAL_HASH)
+	test "$(LEVEL)" = trig_ihp
+	test -f $(ECO_SPEF_DIR)/slow_1p08V_125C.spef -a -f $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+	rm -f $(STAMPS)/eco.*
+	$(ORFS) clean_finish FLOW_VARIANT=eco
+	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_ODB=$(WORK)/final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_report do-gds FLOW_VARIANT=eco
+	cp $(ECO_RESULTS)/6_final.odb $(WORK)/eco.odb
+	cp $(ECO_RESULTS)/6_final.gds $(WORK)/eco.gds
 	touch $@
 
 # Setup timing of the placed level, functional mode at the slow corner

@@ -32,6 +32,10 @@ ci:
 
 signoff: signoff-trig_asap7 signoff-trig_ihp
 
+# trig_ihp signs off its timing ECO, trig_asap7 its final database
+signoff_stage_trig_asap7 := final
+signoff_stage_trig_ihp   := eco
+
 signoff-trig_asap7 signoff-trig_ihp: signoff-%:
-	$(MAKE) --no-print-directory final LEVEL=$*
+	$(MAKE) --no-print-directory $(signoff_stage_$*) LEVEL=$*
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*

@@ -4,8 +4,8 @@ design = "designs/trig_ihp.json"
 
 [files]
 synth = "build/trig_ihp/synth.v"
-odb = "build/trig_ihp/final.odb"
-gds = "build/trig_ihp/final.gds"
+odb = "build/trig_ihp/eco.odb"
+gds = "build/trig_ihp/eco.gds"
 
 # Power: the workload run's window of sustained traffic, which the run prints
 [power]

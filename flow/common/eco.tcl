@@ -1,0 +1,140 @@
+# Timing ECO on the routed level, against the sign-off parasitics
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+
+# Escaped slashes
+# The tree builder escapes the slashes in names under a kept module, and the
+# sign-off SPEF writes them plain. Names are made plain to match it, as sign-off
+# does with the layout it reads.
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} { $object rename $plain }
+}
+
+# Parasitics, one SPEF a corner
+# The sign-off SPEF divides names with '|', so the divider is switched for the
+# read only.
+sta::set_path_divider |
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+sta::set_path_divider /
+
+# Constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+proc report_slack {label} {
+  puts "ECO $label"
+  foreach corner {slow fast} {
+    set line [format "  %-4s" $corner]
+    foreach {check delay} {setup max hold min} {
+      set worst 0.0
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+      append line [format "  %s WNS %.4f TNS %.4f (%d)" $check $worst $total $failing]
+    }
+    puts $line
+  }
+}
+report_slack "before repair"
+
+# Cells and connections before the edits
+set block [ord::get_db_block]
+set masters [dict create]
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { concat [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set connections [$net getName] [net_pins $net]
+}
+
+# Repair
+# The nets that the repair changes are estimated from placement, and every other
+# net keeps its SPEF. Setup is repaired by sizing and pin swaps only: the
+# incremental global routes of this database reach only some pins of a net, and
+# rebuffering stopped on them (RSZ-0074).
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+est::set_parasitics_src placement
+repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap
+repair_timing -hold -hold_margin 0.02
+report_slack "after repair, routed nets from the SPEF"
+
+# Legalize only new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed $inst
+  }
+}
+puts "ECO: [llength $changed] cells new or resized"
+foreach inst $changed { puts "  [$inst getName] [[$inst getMaster] getName]" }
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $statuses $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [dict get $statuses $name]
+  }
+}
+check_placement -verbose
+
+# Wires of the nets whose pins changed or moved
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+puts "ECO: [dict size $touched] nets rerouted"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+# Routing
+global_route -end_incremental
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antennas, one round of diodes if needed
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Database for the final report and GDS
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
