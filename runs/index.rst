@@ -80,3 +80,13 @@ are ideal and parasitics come from placement estimates.
      - 1,583 router violations in pass 3
      - 33,701 cells, 65.8%
      - :doc:`pass1`
+   * - pass-1 ECO
+     - ``trig_ihp``
+     - ECO on the routed database, whole sign-off
+     - -0.018 ns
+     - -0.018 ns (1 endpoint)
+     - met
+     - 0
+     - 0 router violations
+     - 38,145 cells
+     - :doc:`pass1`

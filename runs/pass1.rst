@@ -83,6 +83,41 @@ Causes and fixes:
 
 .. image:: images/pass1_ihp_final.png
 
+ECO on the routed database
+--------------------------
+
+``make eco LEVEL=trig_ihp`` (``flow/common/eco.tcl``) read the routed database
+with the sign-off parasitics of both corners; its slack before repair matched
+sign-off's (-0.2582 ns setup, -0.0136 ns hold). It upsized 16 cells and swapped
+pins on 4 for setup (rebuffering stopped on the incremental global routes,
+RSZ-0074, so only sizing and swaps were used), added 36 delay cells for hold,
+mostly between ``smp_in_data`` ports and their input buffers, moved only the
+52 new or resized cells, and rerouted 126 nets: 469 router violations to 0 in
+five passes, no antenna violation. The whole sign-off run of the ECO database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - after the ECO
+   * - setup, func, slow
+     - -0.2582 ns, 15 endpoints, -1.223 ns in all
+     - -0.0184 ns, 1 endpoint
+   * - hold, fast (func and shift)
+     - -0.0136 ns, 12 endpoints
+     - met (+0.0205 ns in shift)
+   * - hold, func, slow
+     - +0.051 ns
+     - +0.153 ns
+
+The remaining path is ``u_event_file/read_pointer[18]`` to
+``u_pair_select/s10_open_pos[6]``, which was -0.179 ns before. The ECO's own
+estimate gave +0.052 ns, but the resized buffer's net came out about 70 ps
+slower once extracted, because the ECO estimates changed nets from placement.
+A second round that upsizes the nand4_1 cells on the path is next. At the time
+of writing, gatesim, rtl, drc and ir had not reported on the ECO database.
+
 trig_asap7
 ==========
 

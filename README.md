@@ -14,25 +14,36 @@ SystemVerilog RTL is hardened twice as a flat macro: `trig_asap7` on ASAP7 at
 spine and interpolators in the middle, the event file and qualifiers to the
 east, the register port along the south edge.*
 
-**Not signed off.** The design is placed on both kits with timing met at
-placement. Clock trees, routing, GDS and the whole sign-off run are open.
+**Not signed off.** `trig_ihp` reached GDS, a scripted ECO on the routed
+database and a whole sign-off run of it. In that run LVS, routing, antennas,
+the grid, clocks, hold, crossings, structure, equivalence and power pass;
+setup (-0.018 ns on one endpoint), the register comparison with the RTL and
+the run record stay open (`signoff/pending`); DRC and IR drop passed on the
+database before the ECO and had not reported on the ECO database when this
+README was written. `trig_asap7` reached global routing with no overflow; its
+detailed routing did not converge in the time of this pass, and its whole
+sign-off has not run.
 
 ## Targets and results
 
-Figures come from the runs named, on commit f1f56a7 (RTL and flow). Slack is
-`clk_core` at the slow corner with uncertainty and 5% derates, at placement
-with ideal clocks.
+Figures come from the runs named (records in `runs/`). The trial-2 run used the
+RTL of commit f1f56a7 and the flow of 3d70ea4; pass-1 used the same RTL with
+the flow of eebb586, and the IHP ECO that of b957f37. Slack is `clk_core` at the slow corner with uncertainty and
+5% derates.
 
 | target | ASAP7 | measured | IHP | measured | run |
 |---|---|---|---|---|---|
-| core clock | 1.25 GHz | +124 ps at placement | 187.5 MHz | +0.268 ns at placement | trial-2 |
+| core clock, setup | 1.25 GHz | +124 ps at placement; +10.7 ps at global route | 187.5 MHz | -0.018 ns signed-off, routed, after ECO | trial-2, pass-1 |
+| hold, fast corner | met | +10.0 ps at global route (flow estimate) | met | met after ECO (+0.021 ns in shift) | pass-1 |
 | cells (buffers and ties aside) | about 46,000 | 26,389 | about 29,000 | 27,728 | trial-2 |
 | latency, input to output register | at most 18, fixed | 15 in every run | same | 15 in every run | bench |
 | throughput | 16 samples a cycle | 16 | same | 16 | bench `workload` |
-| utilization | 58% | 57.3% | 58% | 58.2% | trial-2 |
+| utilization (first placement) | 58% | 57.3% | 58% | 58.2% | trial-2 |
 | outline | 1.2:1 | 98.5 x 82.1 um die | 1.2:1 | 1,120.3 x 933.7 um die | trial-2 |
-| SLVT share | at most 32% | 26.0% | - | - | trial-2 |
-| hold, setup after routing, IR drop, DRC, LVS | all met | not yet run | all met | not yet run | - |
+| SLVT share | at most 32% | 21.8% at global route | - | - | pass-1 |
+| static IR drop | at most 3% | not run | at most 3% | 0.138% (101.8 mW) | pass-1 |
+| port registers from the mean clock | 30 ps | 5 ps (flow estimate) | 300 ps | 86.6 ps | pass-1 |
+| DRC, LVS | clean | not run | clean | 0, pass | pass-1 |
 
 The ASAP7 cell estimate is 43% above what the RTL needs with `EVENT_DEPTH` at
 its largest accepted value (24). The specification, section Size, records why.
@@ -42,13 +53,18 @@ its largest accepted value (24). The specification, section Size, records why.
 Closed: specification, interface and design review; RTL at full size; the
 reference model and the self-checking bench (12 runs, all passing on both
 levels, 100% of lines and 99.4% of branches, 28 of 30 and 20 of 20 mutants
-caught); the four-state check; constraints by mode; both kits through
-placement with timing met there; the early sign-off on both placed databases.
+caught, and the gate-level runs); the four-state check; constraints by mode;
+both kits through placement with timing met there; scan chains, clock trees,
+routing and GDS on IHP, with DRC, LVS, crossings, structure, clocks, grid and
+IR drop passing there.
 
-Open: scan chain stitching, clock trees, routing, GDS and the whole sign-off
-run on both levels; the project's own checks of per-port slack, port-register
-skew, current density and the scan shift; the hand-off views. `signoff/pending`
-lists each miss of a sign-off run.
+Open: the last IHP setup miss and the register comparison (`signoff/pending`,
+with their causes); the ECO stage needs the parasitics of a sign-off run of
+the routed database, which a clean `make signoff` does not yet produce; ASAP7
+detailed routing, GDS and its whole sign-off run; the project's own checks of
+per-port slack, port-register skew, layers, current density and scan shift
+(`make/checks.mk`), which are written but have run only in part, on IHP; the
+hand-off views (LEF, Liberty, netlist, SPEF) from a signed-off database.
 
 ## Using it
 
