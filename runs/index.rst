@@ -88,5 +88,5 @@ are ideal and parasitics come from placement estimates.
      - met
      - 0
      - 0 router violations
-     - 38,145 cells
+     - 38,109 cells and 36 delay cells
      - :doc:`pass1`
