@@ -115,8 +115,15 @@ The remaining path is ``u_event_file/read_pointer[18]`` to
 ``u_pair_select/s10_open_pos[6]``, which was -0.179 ns before. The ECO's own
 estimate gave +0.052 ns, but the resized buffer's net came out about 70 ps
 slower once extracted, because the ECO estimates changed nets from placement.
-A second round that upsizes the nand4_1 cells on the path is next. At the time
-of writing, gatesim, rtl, drc and ir had not reported on the ECO database.
+A second round that upsizes the nand4_1 cells on the path is next. The run was
+stopped before gatesim, mutants, rtl, drc, ir, goals and record reported, so
+those are still to be judged on the ECO database.
+
+The project's own checks on the ECO database: the scan shift passes through
+all eight chains, the layout check passes, and the port check fails on 61
+input registers clocked up to 0.114 ns after the mean arrival against the
+project's bar of 0.107 ns (2% of the period); before the ECO they were within
+0.071 ns.
 
 trig_asap7
 ==========

@@ -15,14 +15,15 @@ spine and interpolators in the middle, the event file and qualifiers to the
 east, the register port along the south edge.*
 
 **Not signed off.** `trig_ihp` reached GDS, a scripted ECO on the routed
-database and a whole sign-off run of it. In that run LVS, routing, antennas,
-the grid, clocks, hold, crossings, structure, equivalence and power pass;
-setup (-0.018 ns on one endpoint), the register comparison with the RTL and
-the run record stay open (`signoff/pending`); DRC and IR drop passed on the
-database before the ECO and had not reported on the ECO database when this
-README was written. `trig_asap7` reached global routing with no overflow; its
-detailed routing did not converge in the time of this pass, and its whole
-sign-off has not run.
+database and a whole sign-off run of it that stopped before its last checks.
+In that run LVS, routing, antennas, the grid, clocks, hold, crossings,
+structure, equivalence and power pass, and setup misses by 0.018 ns on one
+endpoint; gatesim, rtl, drc, ir, mutants and goals had not reported when it
+stopped. On the database before the ECO, DRC, gatesim and IR drop passed and
+the register comparison with the RTL failed on a state machine that synthesis
+recoded. `signoff/pending` lists every open item. `trig_asap7` reached global
+routing with no overflow; its detailed routing did not converge in the time of
+this pass, and its whole sign-off has not run.
 
 ## Targets and results
 
