@@ -23,14 +23,15 @@ RESULTS    := $(ORFS_WORK)/results/$(PLATFORM_$(KIT))/$(LEVEL)/base
 CONFIG     := flow/$(KIT)/config.mk
 STAMPS     := $(WORK)/stamps
 
-.PHONY: help check-level synth floorplan place cts route final eco clean-flow check-floorplan image timing $(foreach stage,$(STAGES),$(stage)-all $(stage)-trig_asap7 $(stage)-trig_ihp)
+.PHONY: help check-level synth floorplan place cts route final eco clean-flow check-floorplan image timing views $(foreach stage,$(STAGES),$(stage)-all $(stage)-trig_asap7 $(stage)-trig_ihp)
 help:
 	@echo "make synth|floorplan|place|cts|route|final LEVEL=trig_asap7|trig_ihp"
 	@echo "                                                       one stage of one level, with those before it"
-	@echo "make eco LEVEL=trig_ihp                                timing ECO on the final database, build/LEVEL/eco.odb and eco.gds"
+	@echo "make eco LEVEL=...                                     timing ECO on the final database, build/LEVEL/eco.odb and eco.gds"
 	@echo "make place-all                                         both levels, side by side with -j2"
 	@echo "make timing LEVEL=...                                  placed setup timing, func mode, slow corner"
 	@echo "make image LEVEL=... [IMAGE_OF=final]                  picture of the cells, build/LEVEL/placed.png"
+	@echo "make views LEVEL=...                                   hand-off views of eco.odb and eco.gds, build/LEVEL/views"
 	@echo "make check-floorplan LEVEL=...                         floorplan and scan check of build/LEVEL/placed.odb"
 	@echo "make clean-flow LEVEL=...                              drop a level's flow results"
 
@@ -41,11 +42,12 @@ help:
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 config_section = sed -n '/^\#\# $(1)$$/,/^\#\# /p' $(CONFIG)
 
-SYNTH_INPUTS     = $(rtl_files) constraints/$(LEVEL).flow.sdc
+SYNTH_INPUTS     = $(rtl_files) constraints/$(LEVEL).flow.sdc flow/common/synth_canonicalize.tcl
 FLOORPLAN_INPUTS = $(addprefix flow/common/,size_core.tcl scan_twins.tcl scan_flops.tcl pins.tcl post_floorplan.tcl) \
-                   $(wildcard flow/$(KIT)/*.tcl flow/$(KIT)/*.pins)
+                   $(filter-out $(ROUTE_INPUTS),$(wildcard flow/$(KIT)/*.tcl flow/$(KIT)/*.pins))
 PLACE_INPUTS     = flow/common/regions.tcl flow/common/scan_twins.tcl flow/common/scan_chains.tcl
 CTS_INPUTS       = flow/common/pre_cts.tcl flow/common/post_cts.tcl
+ROUTE_INPUTS     = $(wildcard flow/$(KIT)/route_*.tcl)
 FINAL_INPUTS     = flow/common/scan_report.py
 ECO_INPUTS       = flow/common/eco.tcl
 
@@ -59,10 +61,12 @@ PLACE_HASH := $(shell { echo $(FLOORPLAN_HASH); $(call config_section,Placement)
                 cat $(PLACE_INPUTS); } | sha256sum | cut -c1-16)
 CTS_HASH := $(shell { echo $(PLACE_HASH); $(call config_section,Clock tree); \
                 cat $(CTS_INPUTS); } | sha256sum | cut -c1-16)
-ROUTE_HASH := $(shell { echo $(CTS_HASH); $(call config_section,Routing); } | sha256sum | cut -c1-16)
+ROUTE_HASH := $(shell { echo $(CTS_HASH); $(call config_section,Routing); \
+                cat $(ROUTE_INPUTS) /dev/null; } | sha256sum | cut -c1-16)
 FINAL_HASH := $(shell { echo $(ROUTE_HASH); $(call config_section,Finishing); \
                 cat $(FINAL_INPUTS); } | sha256sum | cut -c1-16)
-ECO_HASH := $(shell { echo $(FINAL_HASH); cat $(ECO_INPUTS); } | sha256sum | cut -c1-16)
+ECO_HASH := $(shell { echo $(FINAL_HASH); $(call config_section,ECO); \
+                cat $(ECO_INPUTS); } | sha256sum | cut -c1-16)
 endif
 endif
 
@@ -139,23 +143,28 @@ $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	$(MAKE) --no-print-directory image LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) IMAGE_OF=final
 	touch $@
 
-# Timing ECO on the final database, IHP only
-# The ECO reads sign-off's SPEF of final.odb, one a corner. A sign-off run of
-# eco.odb overwrites its parasitics folder, so the ECO takes them from a copy.
-ECO_SPEF_DIR ?= $(WORK)/final_parasitics
-ECO_RESULTS  := $(ORFS_WORK)/results/$(PLATFORM_$(KIT))/$(LEVEL)/eco
+# Timing ECO on the final database
+# The ECO reads sign-off's own extraction of final.odb, one SPEF a corner, from
+# a run of the parasitics check alone.
+ECO_SPEF_DIR  := $(WORK)/final_signoff/parasitics
+spef_trig_asap7 := SS FF
+spef_trig_ihp   := slow_1p08V_125C fast_1p32V_m40C
+ECO_RESULTS   := $(ORFS_WORK)/results/$(PLATFORM_$(KIT))/$(LEVEL)/eco
 eco: check-level $(STAMPS)/eco.$(ECO_HASH)
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/final.$(FINAL_HASH)
-	test "$(LEVEL)" = trig_ihp
-	test -f $(ECO_SPEF_DIR)/slow_1p08V_125C.spef -a -f $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 	rm -f $(STAMPS)/eco.*
+	$(SIGNOFF) run signoff/$(LEVEL).toml -D stage=final --only parasitics -j $(NUM_CORES) \
+	  --out $(WORK)/final_signoff
 	$(ORFS) clean_finish FLOW_VARIANT=eco
 	$(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_ODB=$(WORK)/final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
+	  ECO_ODB=$(WORK)/final.odb \
+	  ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/$(word 1,$(spef_$(LEVEL))).spef \
+	  ECO_SPEF_FAST=$(ECO_SPEF_DIR)/$(word 2,$(spef_$(LEVEL))).spef
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report do-gds FLOW_VARIANT=eco
 	cp $(ECO_RESULTS)/6_final.odb $(WORK)/eco.odb
 	cp $(ECO_RESULTS)/6_final.gds $(WORK)/eco.gds
+	$(MAKE) --no-print-directory image LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) IMAGE_OF=eco
 	touch $@
 
 # Setup timing of the placed level, functional mode at the slow corner
@@ -168,6 +177,37 @@ IMAGE_OF ?= placed
 image: check-level
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/layout_image.tcl RUN_LOG_NAME_STEM=layout_image \
 	  IMAGE_ODB=$(WORK)/$(IMAGE_OF).odb IMAGE_PNG=$(WORK)/$(IMAGE_OF).png
+
+# Hand-off views of the signed-off level
+# Each Liberty model is written in an OpenROAD session of its own corner, because
+# with both corners loaded the fast model would take the slow clock-to-output. The
+# models are written without the SDC's driving cells, which write_timing_model
+# would otherwise count into every arc from the clock port.
+VIEWS_SPEF_DIR := $(WORK)/eco_signoff/parasitics
+VIEWS          := $(WORK)/views
+VIEWS_FILES    := $(addprefix $(LEVEL),.gds .lef .slow.lib .fast.lib .v .pg.v .slow.spef .fast.spef \
+                    .func.sdc .shift.sdc .pins)
+views: check-level
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only parasitics -j $(NUM_CORES) --out $(WORK)/eco_signoff
+	cp $(WORK)/eco.gds $(VIEWS)/$(LEVEL).gds
+	cp $(VIEWS_SPEF_DIR)/$(word 1,$(spef_$(LEVEL))).spef $(VIEWS)/$(LEVEL).slow.spef
+	cp $(VIEWS_SPEF_DIR)/$(word 2,$(spef_$(LEVEL))).spef $(VIEWS)/$(LEVEL).fast.spef
+	cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc flow/$(KIT)/$(LEVEL).pins $(VIEWS)
+	grep -v '^[[:space:]]*set_driving_cell' constraints/$(LEVEL).func.sdc > $(WORK)/views_model.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views \
+	  VIEWS_ODB=$(WORK)/eco.odb VIEWS_LEF=$(VIEWS)/$(LEVEL).lef \
+	  VIEWS_NETLIST=$(VIEWS)/$(LEVEL).v VIEWS_PG_NETLIST=$(VIEWS)/$(LEVEL).pg.v
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views_timing.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
+	  VIEWS_ODB=$(WORK)/eco.odb VIEWS_SDC=$(WORK)/views_model.sdc \
+	  VIEWS_SPEF=$(VIEWS)/$(LEVEL).slow.spef VIEWS_LIB=$(VIEWS)/$(LEVEL).slow.lib
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views_timing.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast \
+	  VIEWS_ODB=$(WORK)/eco.odb VIEWS_SDC=$(WORK)/views_model.sdc \
+	  VIEWS_SPEF=$(VIEWS)/$(LEVEL).fast.spef VIEWS_LIB=$(VIEWS)/$(LEVEL).fast.lib
+	@for file in $(VIEWS_FILES); do \
+	  test -s $(VIEWS)/$$file || { echo "$(VIEWS)/$$file is missing or empty"; exit 1; }; \
+	done
 
 check-floorplan: check-level
 	$(OPENROAD) -exit -no_splash -threads $(NUM_CORES) -python scripts/check_floorplan.py \

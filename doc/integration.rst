@@ -65,3 +65,46 @@ The block's supply pins are its top straps: M7 on ASAP7, under the chip's M8 and
 M9, and TopMetal1 on IHP, under the chip's TopMetal2, which the block leaves
 empty. The static IR-drop limit of 3% per rail is this block's share. The chip
 feeds the pins where its own straps cross them.
+
+Hand-off views
+==============
+
+The views of a level are written from its signed-off database, ``eco.odb`` and
+``eco.gds``, by ``make views LEVEL=trig_asap7`` or ``make views
+LEVEL=trig_ihp`` into ``build/LEVEL/views``. The block's cell is ``trig_top``
+in every view. The target fails if any of the files below is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - layout, a copy of the signed-off GDS
+   * - ``LEVEL.lef``
+     - abstract with the signal and supply pins, and every occupied layer
+       obstructed over the block
+   * - ``LEVEL.slow.lib``, ``LEVEL.fast.lib``
+     - timing models in functional mode at the slow and the fast corner
+   * - ``LEVEL.v``
+     - netlist without supplies
+   * - ``LEVEL.pg.v``
+     - netlist with the supply pins of every cell
+   * - ``LEVEL.slow.spef``, ``LEVEL.fast.spef``
+     - parasitics from sign-off's extraction at each corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - block constraints in functional and scan-shift mode
+   * - ``LEVEL.pins``
+     - pin order of each edge
+
+The slow corner is SS on ASAP7 and ``slow_1p08V_125C`` on IHP, and the fast
+corner is FF and ``fast_1p32V_m40C``. The SPEF files divide hierarchical names
+with ``|``.
+
+Each timing model is written in an OpenROAD session with only its own corner's
+libraries loaded. With both corners in one session, the fast model would carry
+the slow clock-to-output delays and hide hold misses at the top. The models
+include the block's clock tree, which is propagated, but not the driving cells
+of the SDC files, because the model generator would add a driver's delay to
+every arc from the clock port. The chip times its own drivers into the block's
+pins.

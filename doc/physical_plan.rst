@@ -121,3 +121,50 @@ the synchronized request that qualifies it arrives. The reset pins are bounded
 by the period of the clock that samples them. The flow reads a third SDC that
 leaves ``scan_en`` free, so that hold repair also covers the shift paths, while
 sign-off holds ``scan_en`` by case analysis in each mode.
+
+Repair margins and routing
+==========================
+
+The flow repairs setup and hold at both corners after the tree and again after
+global routing, with margins over the sign-off bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - ASAP7
+     - IHP
+   * - setup margin
+     - 10 ps
+     - 0.2 ns
+   * - hold margin
+     - 3 ps
+     - 0.05 ns
+   * - global-route capacity (share removed)
+     - M2 0.5, M3 0.4, M4 0.25, M5 to M7 0.15
+     - Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15
+
+On IHP, the enables of the event file's clock gates are the paths that the
+estimates judge worst: a gate is clocked at the root side of its own branch,
+about 1 ns ahead of its flops, and its enable wire is long. With a setup margin
+of 0.05 ns these paths read +0.056 ns after repair at global route and
+-0.258 ns once extracted (run pass-1), hence 0.2 ns.
+
+On ASAP7, neighbouring SDFH flops in a chain have about 17 ps of hold slack on
+the scan link with an ideal clock, so a hold margin of 10 ps turned every 7 ps
+of skew into a buffer. That margin gave 4,618 hold buffers (pass-1), which
+crowded M1 and M2, and 3 ps gives about half as many. The capacity settings
+push long wires off the pin layers M2 and M3, where the detailed router spends
+its time.
+
+Timing ECO
+==========
+
+Each level signs off the database of a scripted ECO (``flow/common/eco.tcl``,
+``make eco``). It reads sign-off's own extraction of the routed database, one
+SPEF a corner, repairs the remaining setup misses by sizing and pin swaps and
+the hold misses by delay cells, moves only new and resized cells, and reroutes
+only the nets whose pins changed. The nets that it changes are estimated from
+placement, which was 70 ps optimistic on one resized net in pass-1, so its
+setup margin is 0.1 ns on IHP and 5 ps on ASAP7. An ECO that finds nothing to
+repair leaves the database as it was, apart from fill.

@@ -2,16 +2,16 @@
 
 OWN_CORES ?= 3
 OWN_WORK   = build/own_checks/$(LEVEL)
-FINAL_ODB ?= $(WORK)/final.odb
+FINAL_ODB ?= $(WORK)/eco.odb
 IR_DIR    ?= build/signoff/$(LEVEL)/ir
 
 flow_var = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: scan-shift port-timing layout-check current-density current-density-level own-checks
 
-# Scan shift through every chain of the final netlist. The flow's chain list
-# belongs to the final database only.
-scan_list = $(if $(filter $(WORK)/final.odb,$(abspath $(FINAL_ODB))),$(wildcard $(WORK)/scan_chains.txt))
+# Scan shift through every chain of the signed-off netlist. The flow's chain
+# list belongs to the final database and to its ECO, which moves no flop.
+scan_list = $(if $(filter $(WORK)/final.odb $(WORK)/eco.odb,$(abspath $(FINAL_ODB))),$(wildcard $(WORK)/scan_chains.txt))
 
 scan-shift: check-level
 	SCAN_SHIFT_WORK=$(OWN_WORK)/scan_shift SCAN_CHAIN_LIST=$(scan_list) \
@@ -32,8 +32,8 @@ layout-check: check-level
 
 # Grid current density, from the currents of the sign-off run's drop analysis
 # on the database that its configuration names. Only IHP has limits.
-signoff_odb = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["odb"])' \
-                signoff/$(LEVEL).toml)
+signoff_odb = $(shell $(PYTHON) -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+                print(config["files"]["odb"].replace("$$stage", config["vars"]["stage"]))' signoff/$(LEVEL).toml)
 
 current-density:
 	$(MAKE) --no-print-directory current-density-level LEVEL=trig_ihp

@@ -9,6 +9,8 @@
 
 SIGNOFF ?= signoff
 CI_CORES ?= 7
+SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 
 .PHONY: bench mutants xcheck early ci signoff signoff-trig_asap7 signoff-trig_ihp
 
@@ -32,10 +34,12 @@ ci:
 
 signoff: signoff-trig_asap7 signoff-trig_ihp
 
-# trig_ihp signs off its timing ECO, trig_asap7 its final database
-signoff_stage_trig_asap7 := final
-signoff_stage_trig_ihp   := eco
-
+# Each level signs off its timing ECO's database. The project's own checks and
+# the hand-off views follow whatever the verdict.
 signoff-trig_asap7 signoff-trig_ihp: signoff-%:
-	$(MAKE) --no-print-directory $(signoff_stage_$*) LEVEL=$*
-	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
+	$(MAKE) --no-print-directory eco LEVEL=$*
+	@status=0; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$* || status=1; \
+	$(MAKE) --no-print-directory own-checks LEVEL=$* || status=1; \
+	$(MAKE) --no-print-directory views LEVEL=$* || status=1; \
+	exit $$status

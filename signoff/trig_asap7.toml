@@ -2,10 +2,15 @@
 include = "signoff/trig_asap7.limits.toml"
 design = "designs/trig_asap7.json"
 
+# The database signed off: the ECO's. The ECO reads the parasitics of a run
+# with stage = final.
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/trig_asap7/synth.v"
-odb = "build/trig_asap7/final.odb"
-gds = "build/trig_asap7/final.gds"
+odb = "build/trig_asap7/$stage.odb"
+gds = "build/trig_asap7/$stage.gds"
 
 # Power: the workload run's window of sustained traffic, which the run prints
 [power]

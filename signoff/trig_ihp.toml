@@ -2,10 +2,15 @@
 include = "signoff/trig_ihp.limits.toml"
 design = "designs/trig_ihp.json"
 
+# The database signed off: the ECO's. The ECO reads the parasitics of a run
+# with stage = final.
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/trig_ihp/synth.v"
-odb = "build/trig_ihp/eco.odb"
-gds = "build/trig_ihp/eco.gds"
+odb = "build/trig_ihp/$stage.odb"
+gds = "build/trig_ihp/$stage.gds"
 
 # Power: the workload run's window of sustained traffic, which the run prints
 [power]

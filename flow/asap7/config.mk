@@ -34,6 +34,8 @@ export ABC_CLOCK_PERIOD_IN_PS  = 800
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/common/synth_canonicalize.tcl
+
 ## Floorplan
 export SCAN_EN_PORT  = scan_en
 export PIN_ORDER     = $(FLOW_ROOT)/flow/asap7/trig_asap7.pins
@@ -70,9 +72,22 @@ export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC               = $(FLOW_ROOT)/constraints/trig_asap7.flow.sdc
+# Hold margin in ps over the 8 ps of uncertainty. A scan link between
+# neighbouring SDFH flops has about 17 ps of hold slack with an ideal clock, so
+# a margin of 10 ps turned every 7 ps of skew into a hold buffer: 4,618 of them,
+# on 3,432 scan inputs, which crowded M1 and M2 for the detailed router.
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 3
 
 ## Routing
+# Global-route capacity, eased most on the pin layers M2 and M3 so that long
+# wires go up to M4 to M7. With the platform's flat 0.25, global routing used
+# 50% of M2 and 1% of M6 and M7, and detailed routing took 30 minutes a pass.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/asap7/route_layers.tcl
 
 ## Finishing
+
+## ECO
+# Margins in ps, over the uncertainty, for nets estimated from placement
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 3

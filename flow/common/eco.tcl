@@ -15,8 +15,8 @@ foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNe
 # The sign-off SPEF divides names with '|', so the divider is switched for the
 # read only.
 sta::set_path_divider |
-read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 sta::set_path_divider /
 
 # Constraints against the built tree
@@ -70,11 +70,12 @@ foreach net [$block getNets] {
 # incremental global routes of this database reach only some pins of a net, and
 # rebuffering stopped on them (RSZ-0074).
 source $::env(FASTROUTE_TCL)
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
 remove_fillers
 global_route -start_incremental
 est::set_parasitics_src placement
-repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap
-repair_timing -hold -hold_margin 0.02
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_slack "after repair, routed nets from the SPEF"
 
 # Legalize only new and resized cells

@@ -23,6 +23,8 @@ export ABC_CLOCK_PERIOD_IN_PS  = 5333
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/common/synth_canonicalize.tcl
+
 ## Floorplan
 export SCAN_EN_PORT  = scan_en
 export PIN_ORDER     = $(FLOW_ROOT)/flow/ihp/trig_ihp.pins
@@ -61,11 +63,21 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC               = $(FLOW_ROOT)/constraints/trig_ihp.flow.sdc
-export SETUP_SLACK_MARGIN     = 0.05
-export HOLD_SLACK_MARGIN      = 0.03
+# Margins over the sign-off bars. At 0.05 ns, the enables of the event file's
+# clock gates read +0.056 ns after repair at global route and -0.258 ns at
+# sign-off, and 0.03 ns of hold margin left an input register 0.014 ns short.
+export SETUP_SLACK_MARGIN     = 0.2
+export HOLD_SLACK_MARGIN      = 0.05
 
 ## Routing
 
 ## Finishing
 # Plain fill only: decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+## ECO
+# The ECO estimates the nets that it changes from placement. One resized
+# driver's net came out 70 ps slower once extracted, so the setup margin
+# covers that.
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN  = 0.02

@@ -74,6 +74,7 @@ hand-off views (LEF, Liberty, netlist, SPEF) from a signed-off database.
     make xcheck                      # four-state check of the control outputs
     make place LEVEL=trig_asap7      # synthesis, floorplan and placement
     make early LEVEL=trig_asap7      # sign-off of constraints and taps on the placed level
+    make views LEVEL=trig_asap7      # hand-off views of the signed-off level, build/LEVEL/views
     make ci                          # the test command: everything CI runs
 
 `make ci` is the project's test command; `.ci/run` installs what it needs and
