@@ -90,3 +90,13 @@ are ideal and parasitics come from placement estimates.
      - 0 router violations
      - 38,109 cells and 36 delay cells
      - :doc:`pass1`
+   * - pass-2
+     - ``trig_ihp``
+     - ECO on the routed database, whole sign-off
+     - +0.125 ns (sign-off)
+     - 0
+     - +0.024 ns (fast, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 37,973 cells, 64.4%
+     - :doc:`pass2`

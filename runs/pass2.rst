@@ -1,0 +1,97 @@
+=====================
+Second pass to GDS
+=====================
+
+Both levels were rebuilt from synthesis with the RTL of commit f1f56a7
+(unchanged since pass-1) and the flow of commit 27c248d. Three changes came
+from pass-1's reports:
+
+* Synthesis keeps every state register's RTL encoding
+  (``flow/common/synth_canonicalize.tcl``). In pass-1, Yosys recoded
+  ``status_select`` in the register port one-hot on both kits, and sign-off's
+  register comparison failed on the registers that had no RTL partner.
+* IHP repairs with 0.2 ns of setup margin and 0.05 ns of hold margin (0.05 and
+  0.03 in pass-1), because the event file's clock-gate enables read 0.31 ns
+  better at global route than at sign-off.
+* ASAP7 repairs hold with 3 ps of margin (10 ps in pass-1, which put 4,618
+  hold buffers on scan links) and eases global-route capacity on M2 and M3
+  (``flow/asap7/route_layers.tcl``).
+
+The ECO stage now runs on both levels from a clean build: it takes sign-off's
+extraction of ``final.odb`` from a run of the parasitics check alone.
+
+trig_ihp
+========
+
+The flow ran from synthesis to GDS in 41 minutes on 7 threads, 25 of them in
+detailed routing (7,910 router violations after the first pass, 0 after the
+fifth). Global routing had no overflow (Metal2 65%, Metal3 55%). With sign-off's
+SPEF the ECO found no endpoint below zero at either corner. Within its margins
+it resized one buffer in the event file and added one delay cell, and rerouted
+four nets (245 router violations to 0, no antenna violation).
+
+The whole sign-off run of ``eco.odb`` (``make signoff-trig_ihp``, with
+``--record``) passed every check except three that failed only because their
+rows were still in ``signoff/pending``:
+
+.. code-block:: text
+
+    FAIL  rtl     fail pending/registers: nothing fails under the pending row trig_ihp:rtl:registers: remove the row
+    FAIL  slack   fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    FAIL  record  fail pending/*: nothing fails under the pending row trig_ihp:record: remove the row
+    PASS  drc     3 of 3 items passed, 2430 s
+    SIGNOFF FAIL trig_ihp (not signed off): 26 passed; failed: rtl, slack, record
+
+The rows were removed, and the run wrote the level's row of
+``runs/signoff.csv``. The project's own checks passed on the same database:
+
+.. code-block:: text
+
+    SCAN SHIFT PASS: 8 chains, 1414 shift cycles
+    PORT TIMING PASS: worst slack 1.647 ns at trg_lane[2], port-register skew up to 0.086 ns (limit 0.107), insertion 1.550 ns
+    LAYOUT CHECK PASS
+    CURRENT DENSITY PASS: 2 nets within the technology LEF's limits
+      (worst: Metal1 at 30.5% of its limit)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pass-1, after its ECO
+     - pass-2, after its ECO
+   * - setup, func, slow / typical / fast
+     - -0.018 ns / not recorded / not recorded
+     - +0.125 / +1.553 / +1.929 ns
+   * - hold, fast (func and shift)
+     - +0.021 ns
+     - +0.024 ns, at the input register ``u_front/u_input/data[19]``
+   * - register comparison with the RTL
+     - 33 registers unpaired
+     - pass
+   * - synthesized logic cells (buffers and ties aside)
+     - 27,728
+     - 27,569 (28,982 with them)
+   * - cell area, utilization
+     - 647,441 um2, 64.6%
+     - 645,718 um2, 64.4%
+   * - wire length
+     - 1.571 m
+     - 1.582 m
+   * - power (workload), IR drop
+     - 101.8 mW, 0.138%
+     - 100.5 mW, 0.134%
+   * - port-register skew, project's check (bar 0.107 ns)
+     - 0.114 ns, fail
+     - 0.086 ns
+   * - port-register skew, sign-off (bar 0.3 ns)
+     - 86.6 ps (before the ECO)
+     - 0.106 ns
+
+The worst setup path is now ``u_pair_select/s10_candidate[0]`` (+0.125 ns), in
+the pairing stage that reads the event file, and the clock-gate enables that
+failed in pass-1 have margin.
+
+.. image:: images/pass2_ihp_eco.png
+
+*Cells of* ``eco.odb`` *by unit. IHP places without region guides (run
+trial-1), so the units are not in the planned columns.*
