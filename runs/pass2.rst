@@ -87,6 +87,18 @@ The rows were removed, and the run wrote the level's row of
      - 86.6 ps (before the ECO)
      - 0.106 ns
 
+A second whole run of the same database (``make signoff-trig_ihp``, without
+``--record``) then ended, with the own checks passing again:
+
+.. code-block:: text
+
+    PASS  rtl          5 of 5 items passed, 297 s
+    PASS  slack        30 of 30 items passed, 567 s
+    PASS  drc          3 of 3 items passed, 2363 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS trig_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    OWN CHECKS PASS: trig_ihp
+
 The worst setup path is now ``u_pair_select/s10_candidate[0]`` (+0.125 ns), in
 the pairing stage that reads the event file, and the clock-gate enables that
 failed in pass-1 have margin.
