@@ -107,3 +107,82 @@ failed in pass-1 have margin.
 
 *Cells of* ``eco.odb`` *by unit. IHP places without region guides (run
 trial-1), so the units are not in the planned columns.*
+
+trig_asap7
+==========
+
+With 3 ps of hold margin the tree step added 2,361 hold buffers for 1,657
+endpoints and global routing 273 more (pass-1: 4,618 at the tree). Global
+routing had no overflow, and with the new capacity settings moved wire off the
+pin layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route usage
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - pass-1 (flat 0.25)
+     - 96,597
+     - 110,778
+     - 43,567
+     - 21,489
+     - 1,620
+     - 931
+   * - pass-2
+     - 73,018
+     - 97,333
+     - 61,408
+     - 35,634
+     - 4,504
+     - 1,661
+
+The detailed router went from 8,967 violations after its first pass to 1,072,
+796, 13 and 0, in 99 minutes on 8 threads (pass-1: 10,503, 1,663, then
+stopped). Its first pass alone took 21 minutes, so the router's time is set
+by the density of pins and cells more than by the global routes. The routed
+level has 31,357 cells at 64% utilization, 23.5% of them SLVT, and 158.2 mm of
+wire.
+
+A whole sign-off run of ``final.odb`` (``signoff run signoff/trig_asap7.toml
+-D stage=final``) passed every check but two. Setup was met with 73.7 ps at SS
+(63 ps better than the flow's estimate at global route), and hold at the fast
+corner missed on one scan link by 0.025 ps. The level had no recorded row yet:
+
+.. code-block:: text
+
+    fail hold/func/FF: -2.5e-05 ns (at least 0), u_front/u_stage4_samples/data[83]$_DFF_P_/QN to
+         u_front/s2_upper_known[9]$_DFF_P_/SI; 1 of 10172 endpoints miss, by 2.5e-05 ns in all
+    PASS  drc          3 of 3 items passed, 857 s
+    ERROR record       runs/signoff.csv has no row for trig_asap7: run once with --record, and commit it
+    SIGNOFF FAIL trig_asap7 (not signed off): 26 passed; failed: slack, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, ``final.odb``)
+     - value
+   * - setup, func, SS / TT / FF
+     - +73.7 / +204.0 / +243.4 ps
+   * - hold, func and shift, SS / TT / FF
+     - +13.0 / +4.4 / -0.025 ps
+   * - port registers from the mean ``clk_core`` arrival
+     - 9.5 ps (bar 40 ps in sign-off, 30 ps in the plan)
+   * - clock latency at SS, clock slew at TT
+     - 236.8 ps, 25.2 ps
+   * - power on the workload (TT), IR drop
+     - 26.9 mW, 1.09% (VSS) and 0.99% (VDD)
+   * - DRC, LVS
+     - 0 violations beyond the classes that a stock block also shows (16,190 markers in those), pass
+
+The ECO, with 3 ps of hold margin, resized or added 80 cells on 86 endpoints
+under that margin and rerouted 160 nets. Its detailed routing again spent
+about 16 minutes a pass on the whole die, although few nets had changed.
+
+.. image:: images/pass2_asap7_final.png
+
+*Cells of* ``final.odb`` *by unit, in the planned columns.*

@@ -88,6 +88,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/asap7/route_layers.tcl
 ## Finishing
 
 ## ECO
-# Margins in ps, over the uncertainty, for nets estimated from placement
+# Margins in ps, over the uncertainty, for nets estimated from placement. With
+# 3 ps of hold margin the ECO changed 80 cells for one endpoint that missed by
+# 0.025 ps.
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 3
+export ECO_HOLD_MARGIN  = 1
+# Neighbours whose nets are rerouted with the changed ones, in um
+export ECO_NEIGHBOUR_HALO = 1

@@ -114,6 +114,37 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# Nets of the changed cells' neighbours
+# On ASAP7 the router lost the access point of an untouched pin beside a
+# resized cell (DRT-1231) and stopped, so the signal nets of every cell within
+# the halo are rerouted too. Clock nets keep their wires, to leave the tree as
+# it was timed.
+set halo_um [expr {[info exists ::env(ECO_NEIGHBOUR_HALO)] ? $::env(ECO_NEIGHBOUR_HALO) : 0}]
+set halo [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
+if {$halo > 0} {
+  set areas [lmap inst $changed {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  }]
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set touched [$net getName] $net
+      }
+      break
+    }
+  }
+  puts "ECO: $neighbours cells within $halo_um um of a changed cell"
+}
+
 puts "ECO: [dict size $touched] nets rerouted"
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -8,64 +8,63 @@ and passes the block on with its trigger mark, 15 cycles after it arrived. One
 SystemVerilog RTL is hardened twice as a flat macro: `trig_asap7` on ASAP7 at
 1.25 GHz and `trig_ihp` on IHP SG13G2 at 187.5 MHz.
 
-![trig_asap7 after placement, run trial-2](doc/layout_asap7.png)
+![trig_asap7 after routing, run pass-2](doc/layout_asap7.png)
 
-*`trig_asap7` after placement (run trial-2): lanes on the west, the window
-spine and interpolators in the middle, the event file and qualifiers to the
-east, the register port along the south edge.*
+*`trig_asap7` after routing (run pass-2), cells by unit: lanes on the west
+(green), the window spine and interpolators in the middle (orange), the event
+file and qualifiers to the east (purple), the sample delay line through all of
+them (blue), the register port along the south edge (brown) and the mark and
+output stage at the east edge (red).*
 
-**Not signed off.** `trig_ihp` reached GDS, a scripted ECO on the routed
-database and a whole sign-off run of it that stopped before its last checks.
-In that run LVS, routing, antennas, the grid, clocks, hold, crossings,
-structure, equivalence and power pass, and setup misses by 0.018 ns on one
-endpoint; gatesim, rtl, drc, ir, mutants and goals had not reported when it
-stopped. On the database before the ECO, DRC, gatesim and IR drop passed and
-the register comparison with the RTL failed on a state machine that synthesis
-recoded. `signoff/pending` lists every open item. `trig_asap7` reached global
-routing with no overflow; its detailed routing did not converge in the time of
-this pass, and its whole sign-off has not run.
+**`trig_ihp` is signed off** (`SIGNOFF PASS`, run pass-2, commit 17f7291):
+every check of the sign-off command passes on its ECO database, in both modes
+at every corner, and so do the project's own checks. **`trig_asap7` is not
+signed off yet:** it reached GDS in pass-2 with no router violation and setup
+met against sign-off's extraction; its ECO and whole sign-off run are in
+progress. `signoff/pending` lists every open item.
+
+The RTL is frozen at commit f1f56a7, which both passes used unchanged. A later
+RTL change needs a reason from a report, a review or a failing test, written in
+its commit.
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`). The trial-2 run used the
-RTL of commit f1f56a7 and the flow of 3d70ea4; pass-1 used the same RTL with
-the flow of eebb586, and the IHP ECO that of b957f37. Slack is `clk_core` at the slow corner with uncertainty and
-5% derates.
+Figures come from the runs named (records in `runs/`). Pass-2 used the RTL of
+commit f1f56a7 and the flow of commit 27c248d; trial-2 the same RTL with the
+flow of 3d70ea4. Slack is `clk_core` at the slow corner with uncertainty and 5%
+derates, from sign-off unless marked as a flow estimate.
 
 | target | ASAP7 | measured | IHP | measured | run |
 |---|---|---|---|---|---|
-| core clock, setup | 1.25 GHz | +124 ps at placement; +10.7 ps at global route | 187.5 MHz | -0.018 ns signed-off, routed, after ECO | trial-2, pass-1 |
-| hold, fast corner | met | +10.0 ps at global route (flow estimate) | met | met after ECO (+0.021 ns in shift) | pass-1 |
-| cells (buffers and ties aside) | about 46,000 | 26,389 | about 29,000 | 27,728 | trial-2 |
+| core clock, setup | 1.25 GHz | met against sign-off's extraction before the ECO (flow: +11.2 ps at global route) | 187.5 MHz | +0.125 ns | pass-2 |
+| hold, fast corner | met | 1 endpoint short by 0.02 ps before the ECO | met | +0.024 ns | pass-2 |
+| cells (buffers and ties aside) | about 46,000 | 26,501 | about 29,000 | 27,569 | pass-2 synthesis |
 | latency, input to output register | at most 18, fixed | 15 in every run | same | 15 in every run | bench |
 | throughput | 16 samples a cycle | 16 | same | 16 | bench `workload` |
-| utilization (first placement) | 58% | 57.3% | 58% | 58.2% | trial-2 |
-| outline | 1.2:1 | 98.5 x 82.1 um die | 1.2:1 | 1,120.3 x 933.7 um die | trial-2 |
+| utilization (first placement) | 58% | 57.1% | 58% | 58.2% | pass-2, trial-2 |
+| outline | 1.2:1 | 98.5 x 82.1 um die | 1.2:1 | 1,120.3 x 933.7 um die | pass-2 |
 | SLVT share | at most 32% | 21.8% at global route | - | - | pass-1 |
-| static IR drop | at most 3% | not run | at most 3% | 0.138% (101.8 mW) | pass-1 |
-| port registers from the mean clock | 30 ps | 5 ps (flow estimate) | 300 ps | 86.6 ps | pass-1 |
-| DRC, LVS | clean | not run | clean | 0, pass | pass-1 |
+| static IR drop | at most 3% | not run | at most 3% | 0.134% (100.5 mW) | pass-2 |
+| port registers from the mean clock | 30 ps | 5 ps (flow estimate) | 300 ps | 0.106 ns | pass-1, pass-2 |
+| DRC, LVS | clean | not run | clean | pass, pass | pass-2 |
 
 The ASAP7 cell estimate is 43% above what the RTL needs with `EVENT_DEPTH` at
 its largest accepted value (24). The specification, section Size, records why.
 
 ## What is closed and what is open
 
-Closed: specification, interface and design review; RTL at full size; the
-reference model and the self-checking bench (12 runs, all passing on both
+Closed: specification, interface and design review; RTL at full size, frozen;
+the reference model and the self-checking bench (12 runs, all passing on both
 levels, 100% of lines and 99.4% of branches, 28 of 30 and 20 of 20 mutants
 caught, and the gate-level runs); the four-state check; constraints by mode;
-both kits through placement with timing met there; scan chains, clock trees,
-routing and GDS on IHP, with DRC, LVS, crossings, structure, clocks, grid and
-IR drop passing there.
+`trig_ihp` from a clean build to a signed-off ECO database with its hand-off
+views (`make signoff-trig_ihp`); the project's own checks of scan shift,
+per-port slack and port-register skew, layers and current density, each seen
+to fail once on a spoiled database (`doc/verification.rst`).
 
-Open: the last IHP setup miss and the register comparison (`signoff/pending`,
-with their causes); the ECO stage needs the parasitics of a sign-off run of
-the routed database, which a clean `make signoff` does not yet produce; ASAP7
-detailed routing, GDS and its whole sign-off run; the project's own checks of
-per-port slack, port-register skew, layers, current density and scan shift
-(`make/checks.mk`), which are written but have run only in part, on IHP; the
-hand-off views (LEF, Liberty, netlist, SPEF) from a signed-off database.
+Open: `trig_asap7`'s ECO, whole sign-off run and own checks on a routed
+database (pass-2 is running them); its detailed routing takes about 100 minutes
+on 8 threads, most of it in the router's first three passes.
 
 ## Using it
 
