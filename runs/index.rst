@@ -100,3 +100,13 @@ are ideal and parasitics come from placement estimates.
      - 0 (sign-off drc)
      - 37,973 cells, 64.4%
      - :doc:`pass2`
+   * - pass-2
+     - ``trig_asap7``
+     - GDS, whole sign-off of the routed database; ECO stopped in routing
+     - +73.7 ps (sign-off)
+     - 0
+     - -0.025 ps (fast, sign-off, 1 endpoint)
+     - 0
+     - 0 (sign-off drc)
+     - 31,389 cells, 64%
+     - :doc:`pass2`

@@ -179,9 +179,37 @@ corner missed on one scan link by 0.025 ps. The level had no recorded row yet:
    * - DRC, LVS
      - 0 violations beyond the classes that a stock block also shows (16,190 markers in those), pass
 
-The ECO, with 3 ps of hold margin, resized or added 80 cells on 86 endpoints
-under that margin and rerouted 160 nets. Its detailed routing again spent
-about 16 minutes a pass on the whole die, although few nets had changed.
+The ECO stage did not finish on this database. With 3 ps of hold margin it
+resized or added 80 cells for the 86 endpoints under that margin and rerouted
+160 nets. Its detailed routing spent 17 minutes a pass on the whole die and
+then stopped in the third pass:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 331.
+    [INFO DRT-0199]   Number of violations = 270.
+    [ERROR DRT-1231] Pin u_sample_delay/g_stage\[2\].stage_data\[22\]$_DFF_P_/SE does not have access point
+
+That flop lies 30 um from every changed cell and its scan-enable net was not
+rerouted. A second run with 1 ps of hold margin (7 hold buffers) that also
+rerouted the nets of every cell within 1 um of a changed one (408 nets) began
+with 1,406 violations and stopped on the same pin in the same pass. Our reading, not checked in the router's code, is that an
+incremental run gives access points only to the pins of nets that it routes,
+while its third pass also rips up untouched nets where violations remain, so
+such a net then has a pin that it cannot reach. The third run names the pin's net for rerouting from the start
+(``ECO_REROUTE_PINS``), repairs hold without margin and reroutes no
+neighbours.
+
+The sign-off run of ``final.odb`` was repeated with ``--record``, which wrote
+the level's row of ``runs/signoff.csv``, and the hold endpoint went into
+``signoff/pending``. The project's own checks pass on ``final.odb``:
+
+.. code-block:: text
+
+    SCAN SHIFT PASS: 8 chains, 1414 shift cycles
+    PORT TIMING PASS: worst slack 0.236 ns at smp_out_valid, port-register skew up to -0.008 ns (limit 0.030), insertion 0.237 ns
+    LAYOUT CHECK PASS   (SLVT 23.5% of 31357 cells, at most 32%)
+    The ASAP7 technology LEF (asap7_tech_1x_201209.lef) gives no DCCURRENTDENSITY limits, so there is no current density to judge.
 
 .. image:: images/pass2_asap7_final.png
 

@@ -90,8 +90,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/asap7/route_layers.tcl
 ## ECO
 # Margins in ps, over the uncertainty, for nets estimated from placement. With
 # 3 ps of hold margin the ECO changed 80 cells for one endpoint that missed by
-# 0.025 ps.
+# 0.025 ps, and the router did not settle.
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 1
-# Neighbours whose nets are rerouted with the changed ones, in um
-export ECO_NEIGHBOUR_HALO = 1
+export ECO_HOLD_MARGIN  = 0
+# The router stopped on this pin in two ECO runs (DRT-1231)
+export ECO_REROUTE_PINS = u_sample_delay/g_stage[2].stage_data[22]$$_DFF_P_/SE

@@ -145,6 +145,21 @@ if {$halo > 0} {
   puts "ECO: $neighbours cells within $halo_um um of a changed cell"
 }
 
+# Nets named by a pin
+# The router gives access points only to pins whose nets it routes, so a net
+# that it rips up later in the run stops it (DRT-1231). Such nets are named
+# in ECO_REROUTE_PINS and rerouted from the start.
+foreach pin [expr {[info exists ::env(ECO_REROUTE_PINS)] ? $::env(ECO_REROUTE_PINS) : ""}] {
+  set slash [string last / $pin]
+  set name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  if {$inst eq "NULL"} { utl::error FLW 940 "ECO_REROUTE_PINS: no instance for $pin" }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 941 "ECO_REROUTE_PINS: no net on $pin" }
+  dict set touched [[$iterm getNet] getName] [$iterm getNet]
+}
+
 puts "ECO: [dict size $touched] nets rerouted"
 dict for {name net} $touched {
   set wire [$net getWire]
