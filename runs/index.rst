@@ -102,11 +102,21 @@ are ideal and parasitics come from placement estimates.
      - :doc:`pass2`
    * - pass-2
      - ``trig_asap7``
-     - GDS, whole sign-off of the routed database; ECO stopped in routing
+     - GDS, whole sign-off of the routed database
      - +73.7 ps (sign-off)
      - 0
      - -0.025 ps (fast, sign-off, 1 endpoint)
      - 0
      - 0 (sign-off drc)
      - 31,389 cells, 64%
+     - :doc:`pass2`
+   * - pass-2 ECO
+     - ``trig_asap7``
+     - ECO on the routed database (third run), whole sign-off
+     - +74.4 ps (sign-off)
+     - 0
+     - -0.346 ps (fast, sign-off, 3 endpoints)
+     - 0
+     - 0 (sign-off drc)
+     - 31,390 cells, 64%
      - :doc:`pass2`

@@ -196,13 +196,42 @@ rerouted the nets of every cell within 1 um of a changed one (408 nets) began
 with 1,406 violations and stopped on the same pin in the same pass. Our reading, not checked in the router's code, is that an
 incremental run gives access points only to the pins of nets that it routes,
 while its third pass also rips up untouched nets where violations remain, so
-such a net then has a pin that it cannot reach. The third run names the pin's net for rerouting from the start
-(``ECO_REROUTE_PINS``), repairs hold without margin and reroutes no
-neighbours.
+such a net then has a pin that it cannot reach. The third run named the pin's net for rerouting from the start
+(``ECO_REROUTE_PINS``), repaired hold without margin and rerouted no
+neighbours. It added one hold buffer (``HB4xp67``), rerouted three nets, and
+the router went from 276 violations to 260, 260, 2 and 0 in 76 minutes on 7
+threads, with no antenna violation. Almost all of those violations lie in
+wiring that the ECO did not touch, and the router re-checks the whole die in
+every pass, so an ECO on this level costs more than an hour however small.
 
-The sign-off run of ``final.odb`` was repeated with ``--record``, which wrote
-the level's row of ``runs/signoff.csv``, and the hold endpoint went into
-``signoff/pending``. The project's own checks pass on ``final.odb``:
+The whole sign-off run of ``eco.odb`` (``make signoff-trig_asap7``, with
+``--record``) passed every check but hold at the fast corner. The buffer closed
+the miss of ``final.odb``, but three other scan links, whose wiring the router
+had redone, now miss by up to 0.35 ps:
+
+.. code-block:: text
+
+    fail hold/func/FF: -0.000346 ns (at least 0), u_event_file/s9_count[1]$_DFF_P_/QN to
+         u_sample_delay/g_stage[7].stage_data[73]$_DFF_P_/SI; 3 of 10172 endpoints miss, by 0.000605 ns in all
+    PASS  drc          3 of 3 items passed, 811 s
+    SIGNOFF FAIL trig_asap7 (not signed off): 26 passed; failed: slack
+    SCAN SHIFT PASS: 8 chains, 1414 shift cycles
+    PORT TIMING PASS: worst slack 0.227 ns at smp_out_valid, port-register skew up to 0.016 ns (limit 0.030), insertion 0.228 ns
+    LAYOUT CHECK PASS
+    OWN CHECKS PASS: trig_asap7
+
+The two rows went into ``signoff/pending``, and ``--only slack`` then reads
+them as open. A second ECO round would take another 80 minutes or so and did
+not fit in this pass. Setup is +74.4 / +204.0 / +243.7 ps at SS / TT / FF, the
+port registers lie within 9.5 ps of the mean arrival, the IR drop is 1.09%, and
+power on the workload is 26.9 mW.
+
+.. image:: images/pass2_asap7_eco.png
+
+*Cells of* ``eco.odb`` *by unit.*
+
+Before the third ECO run, the sign-off run of ``final.odb`` was repeated with
+``--record``. The project's own checks also passed on ``final.odb``:
 
 .. code-block:: text
 

@@ -4,20 +4,20 @@ trig_asap7,bench_latency_cycles,15
 trig_asap7,bench_samples_per_cycle,16
 trig_asap7,bench_workload_from_ns,654
 trig_asap7,bench_workload_to_ns,4472
-trig_asap7,cell_area_um2,4647.84
+trig_asap7,cell_area_um2,4647.94
 trig_asap7,core_area_um2,7323.13
 trig_asap7,die_area_um2,8084.55
 trig_asap7,excepted_endpoints,996
 trig_asap7,exceptions,16
-trig_asap7,hold_slack_ns,-2.5e-05
+trig_asap7,hold_slack_ns,-0.000346
 trig_asap7,latency_spread_cycles,0
 trig_asap7,max_delays_ns,10.8
 trig_asap7,period_ns,0.8
-trig_asap7,power_mw,26.9015
-trig_asap7,setup_slack_ns,0.073715
+trig_asap7,power_mw,26.9046
+trig_asap7,setup_slack_ns,0.074404
 trig_asap7,synth_cells,28258
 trig_asap7,timed_endpoints,20784
-trig_asap7,wire_length_um,158178
+trig_asap7,wire_length_um,158208
 trig_ihp,bench_cycles,3927
 trig_ihp,bench_latency_cycles,15
 trig_ihp,bench_samples_per_cycle,16

@@ -18,12 +18,11 @@ output stage at the east edge (red).*
 
 **`trig_ihp` is signed off** (`SIGNOFF PASS`, run pass-2): every check of the
 sign-off command passes on its ECO database, in both modes at every corner, and
-so do the project's own checks. **`trig_asap7` is not signed off.** Its routed
-database passes every check but one hold endpoint at the fast corner, short by
-0.025 ps on a scan link, which stands in `signoff/pending`. The ECO
-stage that repairs it with one hold buffer has stopped in detailed routing
-(DRT-1231), so `make signoff-trig_asap7` does not reach its sign-off run yet.
-`signoff/pending` lists every open item with its figure.
+so do the project's own checks. **`trig_asap7` is not signed off.** On its ECO
+database every check passes but hold at the fast corner, where three scan links
+miss by up to 0.35 ps; those stand in `signoff/pending`, and the project's own
+checks pass. `make signoff` builds both levels from a clean checkout to their
+ECO databases and runs the sign-off, the own checks and the hand-off views.
 
 The RTL is frozen at commit f1f56a7, which both passes used unchanged. A later
 RTL change needs a reason from a report, a review or a failing test, written in
@@ -33,16 +32,15 @@ its commit.
 
 Figures come from the runs named (records in `runs/`), all from sign-off or the
 project's own checks. Pass-2 used the RTL of commit f1f56a7 and the flow of
-commit 27c248d, and the IHP ECO that of 7c860c4 (the ECO script has since
-gained a step for ASAP7 that IHP does not enable); trial-2 the same RTL with the
-flow of 3d70ea4. The ASAP7 figures are of its routed database (`final.odb`),
-the IHP figures of its ECO database. Slack is `clk_core` at the slow corner
+commit 27c248d, the IHP ECO that of 7c860c4 and the ASAP7 ECO that of 8c6a38b
+(which adds a step that IHP does not enable); trial-2 the same RTL with the
+flow of 3d70ea4. The figures are of each level's ECO database. Slack is `clk_core` at the slow corner
 with uncertainty and 5% derates; hold is at the fast corner.
 
 | target | ASAP7 | measured | IHP | measured | run |
 |---|---|---|---|---|---|
-| core clock, setup | 1.25 GHz | +73.7 ps | 187.5 MHz | +0.125 ns | pass-2 |
-| hold, fast corner | met | -0.025 ps on 1 of 10,172 endpoints, open | met | +0.024 ns | pass-2 |
+| core clock, setup | 1.25 GHz | +74.4 ps | 187.5 MHz | +0.125 ns | pass-2 |
+| hold, fast corner | met | -0.35 ps on 3 of 10,172 endpoints, open | met | +0.024 ns | pass-2 |
 | cells (buffers and ties aside) | about 46,000 | 26,501 | about 29,000 | 27,569 | pass-2 synthesis |
 | latency, input to output register | at most 18, fixed | 15 in every run | same | 15 in every run | bench |
 | throughput | 16 samples a cycle | 16 | same | 16 | bench `workload` |
@@ -50,8 +48,8 @@ with uncertainty and 5% derates; hold is at the fast corner.
 | outline | 1.2:1 | 98.5 x 82.1 um die | 1.2:1 | 1,120.3 x 933.7 um die | pass-2 |
 | SLVT share | at most 32% | 23.5% | - | - | pass-2 |
 | static IR drop | at most 3% | 1.09% (26.9 mW) | at most 3% | 0.134% (100.5 mW) | pass-2 |
-| port registers from the mean clock | 30 ps | 9.5 ps | 300 ps | 0.106 ns | pass-2 |
-| worst port setup slack (own check) | reported | 236 ps | reported | 1.647 ns | pass-2 |
+| port registers from the mean clock | 30 ps | 9.5 ps (own check: 16 ps) | 300 ps | 0.106 ns | pass-2 |
+| worst port setup slack (own check) | reported | 227 ps | reported | 1.647 ns | pass-2 |
 | DRC, LVS | clean | pass, pass | clean | pass, pass | pass-2 |
 
 The ASAP7 cell estimate is 43% above what the RTL needs with `EVENT_DEPTH` at
@@ -64,17 +62,18 @@ the reference model and the self-checking bench (12 runs, all passing on both
 levels, 100% of lines and 99.4% of branches, 28 of 30 and 20 of 20 mutants
 caught, and the gate-level runs); the four-state check; constraints by mode;
 `trig_ihp` from a clean build to a signed-off ECO database with its hand-off
-views (`make signoff-trig_ihp`); `trig_asap7` from a clean build to a routed
-database and GDS that pass every sign-off check but one hold endpoint; the
+views (`make signoff-trig_ihp`); `trig_asap7` from a clean build to an ECO
+database and GDS that pass every sign-off check but three hold endpoints; the
 project's own checks of scan shift, per-port slack and port-register skew,
 layers and current density, passing on both levels and each seen to fail once
 on a spoiled database (`doc/verification.rst`).
 
-Open: the `trig_asap7` ECO stage, which stops in detailed routing on a pin
-without access point (runs/pass2.rst), and with it the last hold endpoint and
-the level's hand-off views from a signed-off database. ASAP7 has no
-current-density limits in its technology LEF, so that own check has nothing to
-judge there.
+Open: the last three `trig_asap7` hold endpoints (0.35 ps at worst), which a
+second ECO round should close. Each ECO on ASAP7 costs more than an hour,
+because the detailed router re-checks the whole die in every pass
+(runs/pass2.rst). ASAP7 has no current-density limits in its technology LEF, so
+that own check has nothing to judge there. The ASAP7 hand-off views exist
+(`make views`) but come from a database that is not signed off.
 
 ## Using it
 
