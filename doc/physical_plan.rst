@@ -168,3 +168,10 @@ only the nets whose pins changed. The nets that it changes are estimated from
 placement, which was 70 ps optimistic on one resized net in pass-1, so its
 setup margin is 0.1 ns on IHP and 5 ps on ASAP7. An ECO that finds nothing to
 repair leaves the database as it was, apart from fill.
+
+On ASAP7 the ECO's detailed routing re-checks the whole die in every pass, about
+17 minutes each, and in its third pass it can rip up a net that it was not
+asked to route and then find a pin of that net without access point
+(DRT-1231). The nets of the pins listed in ``ECO_REROUTE_PINS`` are therefore
+rerouted from the start, and ``ECO_NEIGHBOUR_HALO`` can add the nets of every
+cell near a changed one (run pass-2).
