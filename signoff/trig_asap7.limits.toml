@@ -1,7 +1,7 @@
 # Ongole-TRIG on ASAP7: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 92000                       # ceiling: twice the planned 46,000
+cells = 54000                       # ceiling: twice the planned 27,000 (specification, section Size)
 
 [limits]
 ir_drop_pct = 3
@@ -69,3 +69,8 @@ max = 18
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at 58% utilization and 1.2:1, 98.496 x 82.080 um (specification, section Outline)
+[[goal]]
+figure = "die_area_um2"
+max = 8085

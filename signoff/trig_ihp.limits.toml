@@ -69,3 +69,8 @@ max = 18
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at 58% utilization and 1.2:1, 1,120.32 x 933.66 um (specification, section Outline)
+[[goal]]
+figure = "die_area_um2"
+max = 1046000
