@@ -72,12 +72,13 @@ export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC               = $(FLOW_ROOT)/constraints/trig_asap7.flow.sdc
-# Hold margin in ps over the 8 ps of uncertainty. A scan link between
-# neighbouring SDFH flops has about 17 ps of hold slack with an ideal clock, so
-# a margin of 10 ps turned every 7 ps of skew into a hold buffer: 4,618 of them,
-# on 3,432 scan inputs, which crowded M1 and M2 for the detailed router.
+# Hold margin in ps over the 8 ps of uncertainty. With 3 ps, one scan link
+# read 0.025 ps short at sign-off after repair at global route, so the estimate
+# there was at least 3 ps optimistic, and 6 ps is twice that. The chains now
+# keep each clock gate's flops together, so the margin costs 1,112 hold
+# buffers at the tree, where 3 ps with chains across gated groups cost 2,361.
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 3
+export HOLD_SLACK_MARGIN      = 6
 
 ## Routing
 # Global-route capacity, eased most on the pin layers M2 and M3 so that long
@@ -93,5 +94,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/asap7/route_layers.tcl
 # 0.025 ps, and the router did not settle.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 0
-# The router stopped on this pin in two ECO runs (DRT-1231)
-export ECO_REROUTE_PINS = u_sample_delay/g_stage[2].stage_data[22]$$_DFF_P_/SE
+# Pins whose nets are rerouted from the start, for a router that stops with
+# DRT-1231 on them. None is named for the current placement.
+export ECO_REROUTE_PINS =

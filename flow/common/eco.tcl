@@ -167,15 +167,21 @@ dict for {name net} $touched {
 }
 
 # Routing
+# With no net to reroute the detailed router is not started: on ASAP7 it
+# re-checks the whole die in every pass and redoes wiring that nothing changed.
 global_route -end_incremental
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Antennas, one round of diodes if needed
-if {[check_antennas]} {
-  repair_antennas
+if {[dict size $touched]} {
+  set_propagated_clock [all_clocks]
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+  # Antennas, one round of diodes if needed
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  }
+} else {
+  puts "ECO: no net to reroute, wiring unchanged"
 }
 
 # Fill and supplies

@@ -2,10 +2,12 @@
 #
 # Registers found by name get a seed in their region before global placement,
 # and the placer runs with -incremental: it places the other cells around the
-# seeds with these held, then frees all of them. So the guides are soft. An
-# OpenROAD region would be a fence to the placer, whatever its type. Holding
-# every register left the first pass no room to converge (GPL-0305). A
-# SEED_SHARE of 0 turns the guides off.
+# seeds with these held, then frees all of them. With HOLD_SEEDS set the seeds
+# stay FIRM through the whole global placement instead and are freed for
+# legalization. Either way the guides are soft. An OpenROAD region would be a
+# fence to the placer, whatever its type. Holding every register left the
+# first pass no room to converge (GPL-0305). A SEED_SHARE of 0 turns the
+# guides off.
 #
 # A guide is a name pattern, an x range and a y range, as shares of the core
 # from its south-west corner. In place of a range:
@@ -111,6 +113,7 @@ foreach cell [all_registers -cells] {
 set instances [llength [$block getInsts]]
 set every [expr {max(1, int(ceil([llength $guided] / ($instances * $::env(SEED_SHARE) / 100.0))))}]
 expr {srand(7)}
+set ::region_seeds {}
 set seeded 0
 set index 0
 foreach entry $guided {
@@ -123,7 +126,16 @@ foreach entry $guided {
   set y [expr {$y_low + rand() * max(0, $y_high - $y_low - [$master getHeight])}]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
+  lappend ::region_seeds $inst
   incr seeded
 }
-set ::env(GLOBAL_PLACEMENT_ARGS) [concat [env_var_or_empty GLOBAL_PLACEMENT_ARGS] -incremental]
+
+# Seeds either start an incremental placement, which frees them, or are held
+# FIRM through the whole global placement where HOLD_SEEDS is 1, and set free
+# again after it (flow/common/scan_chains.tcl)
+if {[info exists ::env(HOLD_SEEDS)] && $::env(HOLD_SEEDS)} {
+  foreach inst $::region_seeds { $inst setPlacementStatus FIRM }
+} else {
+  set ::env(GLOBAL_PLACEMENT_ARGS) [concat [env_var_or_empty GLOBAL_PLACEMENT_ARGS] -incremental]
+}
 utl::info FLW 921 "Region guides: [llength $guided] registers guided, $seeded seeded (one in $every)."

@@ -1,13 +1,20 @@
 # Scan chains, stitched by location after global placement
 #
 # Chains 0 to 6 take the clk_core flops in seven stripes of equal flop count,
-# west to east, and chain 7 takes every clk_reg flop. Each stripe is walked up
-# its west half and down its east half, so that a chain starts and ends near
-# the south edge. A synchronizer's two stages stay side by side in the chain,
+# west to east, and chain 7 takes every clk_reg flop. Within a stripe the flops
+# go by clock net, one clock gate's group (or the ungated root's) after the
+# other, since a scan link between two gated groups sees their whole skew as a
+# hold risk. Each group is walked up its west half and down its east half, so
+# that it starts and ends near the south edge. A synchronizer's two stages stay side by side in the chain,
 # first stage then second, and never at a chain's end: the crossing check
 # would otherwise see the first stage drive a port in functional mode.
 
 source [file dirname [info script]]/scan_twins.tcl
+
+# Region seeds held through global placement go free for legalization
+if {[info exists ::region_seeds]} {
+  foreach inst $::region_seeds { $inst setPlacementStatus PLACED }
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -29,6 +36,7 @@ proc centre {inst} {
 # Scan flops by clock
 set flops {}
 set domain [dict create]
+set group_of [dict create]
 foreach cell [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
   if {[$inst findITerm $scan_in_pin] eq "NULL"} continue
@@ -38,6 +46,8 @@ foreach cell [all_registers -edge_triggered -cells] {
   }
   lappend flops $inst
   dict lappend domain [get_full_name $clocks] $inst
+  set clock_pin [get_property [get_pins -of_objects $cell -filter "is_clock==1"] lib_pin_name]
+  dict set group_of $inst [[[$inst findITerm $clock_pin] getNet] getName]
 }
 
 # Synchronizers: each first stage and the flop that it feeds, on ASAP7
@@ -67,15 +77,16 @@ foreach inst $flops {
   dict set paired $second 1
 }
 
-# Units: a flop, or a synchronizer pair, at the place of its first flop
+# Units: a flop, or a synchronizer pair, at the place of its first flop, with
+# the first flop's clock net
 proc units_of {insts} {
-  upvar second_of second_of paired paired
+  upvar second_of second_of paired paired group_of group_of
   set units {}
   foreach inst $insts {
     if {[dict exists $paired $inst]} continue
     set members [list $inst]
     if {[dict exists $second_of $inst]} { lappend members [dict get $second_of $inst] }
-    lappend units [concat [centre $inst] [list $members]]
+    lappend units [concat [centre $inst] [list $members [dict get $group_of $inst]]]
   }
   return $units
 }
@@ -116,6 +127,20 @@ proc walk {units} {
   return $order
 }
 
+# Clock groups in order of their mean x, each walked on its own
+proc walk_groups {units} {
+  set groups [dict create]
+  foreach unit $units { dict lappend groups [lindex $unit 3] $unit }
+  set placed {}
+  dict for {net members} $groups {
+    set xs [lmap unit $members {lindex $unit 0}]
+    lappend placed [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] $members]
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 $placed] { lappend order {*}[walk [lindex $entry 1]] }
+  return $order
+}
+
 # A synchronizer pair at either end swaps with the nearest plain flop
 proc clear_ends {order} {
   foreach end {0 end} step {1 -1} {
@@ -141,13 +166,13 @@ foreach unit $core_units {
   lappend stripe $unit
   incr taken [llength [lindex $unit 2]]
   if {$chain < $core_chains - 1 && $taken >= ($chain + 1) * $core_total / double($core_chains)} {
-    dict set chains $chain [clear_ends [walk $stripe]]
+    dict set chains $chain [clear_ends [walk_groups $stripe]]
     set stripe {}
     incr chain
   }
 }
-dict set chains $chain [clear_ends [walk $stripe]]
-dict set chains $reg_chain [clear_ends [walk [units_of [dict get $domain clk_reg]]]]
+dict set chains $chain [clear_ends [walk_groups $stripe]]
+dict set chains $reg_chain [clear_ends [walk_groups [units_of [dict get $domain clk_reg]]]]
 
 # Port buffers: the scan ports get one each, of the kind on scan_en
 set enable_net [[$block findBTerm $::env(SCAN_EN_PORT)] getNet]
@@ -185,7 +210,11 @@ dict for {chain units} [lsort -stride 2 -integer -index 0 $chains] {
   set link [odb::dbNet_create $block "scan_link_${chain}_in"]
   port_buffer "scan_in_buffer_$chain" $scan_in [$scan_in getNet] $link
   set count 0
+  set crossings 0
+  set previous ""
   foreach unit $units {
+    if {$previous ne "" && [lindex $unit 3] ne $previous} { incr crossings }
+    set previous [lindex $unit 3]
     foreach inst [lindex $unit 2] {
       set scan_input [$inst findITerm $scan_in_pin]
       $scan_input disconnect
@@ -200,5 +229,5 @@ dict for {chain units} [lsort -stride 2 -integer -index 0 $chains] {
     }
   }
   port_buffer "scan_out_buffer_$chain" $scan_out $link $out_net
-  utl::info FLW 932 "Scan chain $chain: $count flops."
+  utl::info FLW 932 "Scan chain $chain: $count flops, $crossings links between clock groups."
 }

@@ -50,10 +50,13 @@ export MAX_ROUTING_LAYER = Metal5
 ## Placement
 export PLACE_DENSITY_LB_ADDON = 0.10
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_ROOT)/flow/common/regions.tcl
-# Guides off. On the first full RTL, seeds on 5% of the cells left placement
-# 1.76 ns worse than without guides (-1.62 against +0.14 ns at the slow
-# corner), and seeds on 1% cost 0.35 ns and hardly held the regions.
-export SEED_SHARE             = 0
+# Seeds are held through global placement here. Freed after the first pass,
+# as on ASAP7, they did not hold the plan's columns on this kit: the lanes
+# spread along the north edge and placed setup came out 0.44 ns short, where
+# held seeds keep the columns and leave it 0.17 ns short before the tree's
+# repair (run pass-3).
+export SEED_SHARE             = 5
+export HOLD_SEEDS             = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/common/scan_chains.tcl
 
 ## Clock tree
