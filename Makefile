@@ -70,7 +70,9 @@ ECO_HASH := $(shell { echo $(FINAL_HASH); $(call config_section,ECO); \
 endif
 endif
 
-ORFS = $(MAKE) --no-print-directory -C $(WORK) -f $(FLOW_HOME)/Makefile \
+# The flow's own makefile runs one step at a time: under a parallel make its
+# grouped outputs (2_1_floorplan.odb and .sdc) race and it stops.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(ORFS_WORK) FLOW_ROOT=$(CURDIR) \
   RTL_FILES="$(abspath $(rtl_files))" NUM_CORES=$(NUM_CORES)
 

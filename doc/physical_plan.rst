@@ -55,12 +55,20 @@ Regions
 The guides are soft and are found by instance query on the synthesized
 hierarchy (``flow/common/regions.tcl``). A guide names registers by instance
 pattern and gives a box as a share of the core, and the lane bands are taken
-from the west pins. One register in four is placed in its box as a seed, and
-the global placer runs incrementally, so it holds the seeds while it places
-everything else and then frees them. We did not use placement regions, because
-the placer treats them as fences whatever their type. On IHP the seeds cost
-1.7 ns at placement (run trial-1), so IHP places without guides until the
-method is reworked.
+from the west pins. One register in four is placed in its box as a seed. On
+ASAP7 the global placer then runs incrementally, so it holds the seeds while it
+places everything else and then frees them. We did not use placement regions,
+because the placer treats them as fences whatever their type.
+
+On IHP the freed seeds do not hold the columns. The placer spreads the lanes
+along the north edge and pulls the sample delay line into the south-west, and
+placed setup came out 0.44 ns short (run pass-3). So on IHP the seeds stay
+``FIRM`` through the whole global placement (``HOLD_SEEDS``), and are freed
+only for legalization. The other cells then gather around them in the planned
+columns, and placed setup is 0.17 ns short before the tree's repair, on two
+event-file read paths. Without guides IHP placed with 0.23 ns to spare, but
+the event file lay along the south edge under the register port and the mark
+logic at the west edge, far from its pins.
 
 The 160-bit sample delay line runs through the lane bands from west to east on
 the horizontal layers, while the cross-lane logic uses the vertical ones.
@@ -110,6 +118,14 @@ D net, so the function is unchanged until the chains are stitched. Eight chains,
 on ``clk_core`` and one on ``clk_reg``, are stitched by location after
 placement, and no chain ends on a synchronizer's first stage.
 
+The ``clk_core`` flops are cut into seven stripes of equal count from west to
+east. Within a stripe the chain takes one clock group after another (the flops
+of one clock gate, or the ungated ones), each walked up its west half and down
+its east half. A scan link has no logic on it, so its hold slack is small, and
+a link between two gated groups also sees the skew between their branches. In
+pass-2 the chains crossed between groups at most links, and most hold buffers
+sat on scan inputs. Kept in groups, the ASAP7 chains cross 161 times in all.
+
 Constraints
 ===========
 
@@ -138,7 +154,7 @@ global routing, with margins over the sign-off bars.
      - 10 ps
      - 0.2 ns
    * - hold margin
-     - 3 ps
+     - 6 ps
      - 0.05 ns
    * - global-route capacity (share removed)
      - M2 0.5, M3 0.4, M4 0.25, M5 to M7 0.15
@@ -151,11 +167,16 @@ of 0.05 ns these paths read +0.056 ns after repair at global route and
 -0.258 ns once extracted (run pass-1), hence 0.2 ns.
 
 On ASAP7, neighbouring SDFH flops in a chain have about 17 ps of hold slack on
-the scan link with an ideal clock, so a hold margin of 10 ps turned every 7 ps
-of skew into a buffer. That margin gave 4,618 hold buffers (pass-1), which
-crowded M1 and M2, and 3 ps gives about half as many. The capacity settings
-push long wires off the pin layers M2 and M3, where the detailed router spends
-its time.
+the scan link with an ideal clock, so with chains that crossed between clock
+groups a hold margin of 10 ps turned every 7 ps of skew into a buffer. That
+gave 4,618 hold buffers (pass-1), which crowded M1 and M2, and 3 ps still gave
+2,361 (pass-2). With 3 ps, sign-off then found one scan link 0.025 ps short,
+so the estimate after global routing had been at least 3 ps optimistic there.
+We now repair with twice that, 6 ps. With the chains kept in clock groups this
+costs 1,112 hold buffers at the tree, most of them on the sample inputs, whose
+hold the input budget sets, and 163 after global routing (run pass-3). The
+capacity settings push long wires off the pin layers M2 and M3, where the
+detailed router spends its time.
 
 Timing ECO
 ==========
@@ -167,11 +188,13 @@ the hold misses by delay cells, moves only new and resized cells, and reroutes
 only the nets whose pins changed. The nets that it changes are estimated from
 placement, which was 70 ps optimistic on one resized net in pass-1, so its
 setup margin is 0.1 ns on IHP and 5 ps on ASAP7. An ECO that finds nothing to
-repair leaves the database as it was, apart from fill.
+repair leaves the database as it was, apart from fill, and starts no detailed
+routing.
 
 On ASAP7 the ECO's detailed routing re-checks the whole die in every pass, about
 17 minutes each, and in its third pass it can rip up a net that it was not
 asked to route and then find a pin of that net without access point
 (DRT-1231). The nets of the pins listed in ``ECO_REROUTE_PINS`` are therefore
 rerouted from the start, and ``ECO_NEIGHBOUR_HALO`` can add the nets of every
-cell near a changed one (run pass-2).
+cell near a changed one (run pass-2). Both are empty for the current placement,
+whose pins differ from pass-2's.

@@ -5,7 +5,7 @@
 #   make xcheck                four-state simulation: no control output unknown after reset
 #   make early LEVEL=...       constraints and taps of the placed level
 #   make ci                    everything that CI runs
-#   make signoff               every check on both levels (hours)
+#   make signoff               every check on both levels (hours); -j2 runs them side by side
 
 SIGNOFF ?= signoff
 CI_CORES ?= 7
