@@ -50,13 +50,13 @@ export MAX_ROUTING_LAYER = Metal5
 ## Placement
 export PLACE_DENSITY_LB_ADDON = 0.10
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_ROOT)/flow/common/regions.tcl
-# Seeds are held through global placement here. Freed after the first pass,
-# as on ASAP7, they did not hold the plan's columns on this kit: the lanes
-# spread along the north edge and placed setup came out 0.44 ns short, where
-# held seeds keep the columns and leave it 0.17 ns short before the tree's
-# repair (run pass-3).
-export SEED_SHARE             = 5
-export HOLD_SEEDS             = 1
+# Guides off. Freed seeds did not hold the plan's columns on this kit, and
+# seeds held through global placement (HOLD_SEEDS = 1) did, but that routed
+# level read -0.89 ns at sign-off's extraction: the status snapshot's read of
+# the event file, now far from the register strip, and the event file's read
+# pointer and clock-gate enables (run pass-3). Unguided, the same RTL signed
+# off with +0.125 ns (run pass-2).
+export SEED_SHARE             = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/common/scan_chains.tcl
 
 ## Clock tree
