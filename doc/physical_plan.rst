@@ -60,15 +60,20 @@ ASAP7 the global placer then runs incrementally, so it holds the seeds while it
 places everything else and then frees them. We did not use placement regions,
 because the placer treats them as fences whatever their type.
 
-On IHP the freed seeds do not hold the columns. The placer spreads the lanes
-along the north edge and pulls the sample delay line into the south-west, and
-placed setup came out 0.44 ns short (run pass-3). So on IHP the seeds stay
-``FIRM`` through the whole global placement (``HOLD_SEEDS``), and are freed
-only for legalization. The other cells then gather around them in the planned
-columns, and placed setup is 0.17 ns short before the tree's repair, on two
-event-file read paths. Without guides IHP placed with 0.23 ns to spare, but
-the event file lay along the south edge under the register port and the mark
-logic at the west edge, far from its pins.
+IHP places without guides. Freed seeds do not hold the columns on this kit:
+the placer spreads the lanes along the north edge and pulls the sample delay
+line into the south-west, and placed setup came out 0.44 ns short (run
+pass-3). Seeds held ``FIRM`` through the whole global placement
+(``HOLD_SEEDS``) and freed only for legalization do keep the planned columns,
+and that placement read +0.014 ns after repair at global route. Once routed
+and extracted, however, it missed setup by 0.89 ns. The status snapshot in the
+register strip reads the event file, which the columns put in the middle of
+the die, and the event file's read pointer and clock-gate enables also failed.
+Without guides, the event file lies along the south edge next to the register
+strip and the mark logic partly at the west edge, and the same RTL signed off
+with +0.125 ns (run pass-2), so that placement is kept. A guided IHP floorplan
+would at least need the snapshot registers guided beside the event file; that
+was not tried.
 
 The 160-bit sample delay line runs through the lane bands from west to east on
 the horizontal layers, while the cross-lane logic uses the vertical ones.

@@ -152,6 +152,37 @@ routing, this placement had no overflow (Metal2 72.9%, Metal3 63.0%, Metal4
 the tree's repair setup was +0.17 ns, after repair at global route +0.014 ns
 (estimate), with 161 hold buffers in all.
 
+Judged there, the held seeds were committed (aeb581a) and built in the first
+clean ``make -j2 signoff`` of this pass. Detailed routing went from 10,186
+violations to 0 in eight passes. But sign-off's own extraction of
+``final.odb``, read by the ECO, gave -0.89 ns at the slow corner on 43
+endpoints:
+
+.. code-block:: text
+
+    ECO before repair
+      slow  setup WNS -0.8899 TNS -7.6689 (43)  hold WNS 0.0000 TNS 0.0000 (0)
+    ECO after repair, routed nets from the SPEF
+      slow  setup WNS -0.1723 TNS -0.2787 (2)  hold WNS 0.0000 TNS 0.0000 (0)
+
+    u_register_port/event_index[4]  -> u_core_control/snap_entry[8]   -0.89
+    u_event_file/entry_valid[10]    -> u_core_control/snap_entry[8]   -0.71
+    u_event_file/read_pointer[1]    -> u_pair_select/s10_close_pos[6] -0.47
+    u_front/s8_valid                -> u_event_file/g_entry[5].u_gate/u_cell/GATE  -0.38
+
+The status snapshot (``u_core_control``) sits in the register strip and muxes
+one event-file entry, chosen by the register side's index, into
+``snap_entry``. With the event file in its column in the middle of the die,
+that mux and its wires span the distance, and the global-route estimate had put
+the path 0.9 ns better than the extraction. The ECO's sizing could not close it,
+so the run was stopped in its ECO and IHP went back to placing without guides
+(29a8402), the setting that signed off in pass-2. The unguided placement is
+kept, with the event file by the register strip.
+
+.. image:: images/pass3_ihp_guided_final.png
+
+*The guided IHP level after routing (commit aeb581a), not signed off.*
+
 .. image:: images/pass3_ihp_placed_nog.png
 
 *IHP placed without guides.*
