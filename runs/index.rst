@@ -120,3 +120,33 @@ are ideal and parasitics come from placement estimates.
      - 0 (sign-off drc)
      - 31,390 cells, 64%
      - :doc:`pass2`
+   * - pass-3 trial
+     - ``trig_asap7``
+     - global route (chains by clock group, 6 ps hold margin), stopped there
+     - +10.1 ps (flow estimate)
+     - 0
+     - +6.0 ps (fast, flow estimate)
+     - 0
+     - not run
+     - 1,275 hold buffers
+     - :doc:`pass3`
+   * - pass-3 trial
+     - ``trig_ihp``
+     - detailed placement, eight guide variants
+     - -0.169 to -1.602 ns guided, +0.231 ns unguided
+     - see record
+     - not judged
+     - not run
+     - not run
+     - 57.5 to 63.6%
+     - :doc:`pass3`
+   * - pass-3 guided
+     - ``trig_ihp``
+     - GDS, stopped in the ECO
+     - -0.890 ns (sign-off extraction, before the ECO)
+     - -7.67 ns (43 endpoints)
+     - met (sign-off extraction)
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`pass3`
