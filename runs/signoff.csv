@@ -4,36 +4,36 @@ trig_asap7,bench_latency_cycles,15
 trig_asap7,bench_samples_per_cycle,16
 trig_asap7,bench_workload_from_ns,654
 trig_asap7,bench_workload_to_ns,4472
-trig_asap7,cell_area_um2,4647.94
+trig_asap7,cell_area_um2,4550.87
 trig_asap7,core_area_um2,7323.13
 trig_asap7,die_area_um2,8084.55
 trig_asap7,excepted_endpoints,996
 trig_asap7,exceptions,16
-trig_asap7,hold_slack_ns,-0.000346
+trig_asap7,hold_slack_ns,0.002845
 trig_asap7,latency_spread_cycles,0
 trig_asap7,max_delays_ns,10.8
 trig_asap7,period_ns,0.8
-trig_asap7,power_mw,26.9046
-trig_asap7,setup_slack_ns,0.074404
+trig_asap7,power_mw,26.889
+trig_asap7,setup_slack_ns,0.047447
 trig_asap7,synth_cells,28258
 trig_asap7,timed_endpoints,20784
-trig_asap7,wire_length_um,158208
+trig_asap7,wire_length_um,170096
 trig_ihp,bench_cycles,3927
 trig_ihp,bench_latency_cycles,15
 trig_ihp,bench_samples_per_cycle,16
 trig_ihp,bench_workload_from_ns,1574
 trig_ihp,bench_workload_to_ns,20848
-trig_ihp,cell_area_um2,645718
+trig_ihp,cell_area_um2,645955
 trig_ihp,core_area_um2,1.00222e+06
 trig_ihp,die_area_um2,1.046e+06
-trig_ihp,excepted_endpoints,996
+trig_ihp,excepted_endpoints,1000
 trig_ihp,exceptions,16
-trig_ihp,hold_slack_ns,0.023767
+trig_ihp,hold_slack_ns,0.025939
 trig_ihp,latency_spread_cycles,0
 trig_ihp,max_delays_ns,65.333
 trig_ihp,period_ns,5.333
-trig_ihp,power_mw,100.46
-trig_ihp,setup_slack_ns,0.124802
+trig_ihp,power_mw,100.94
+trig_ihp,setup_slack_ns,0.125451
 trig_ihp,synth_cells,28982
-trig_ihp,timed_endpoints,20786
-trig_ihp,wire_length_um,1.58249e+06
+trig_ihp,timed_endpoints,20788
+trig_ihp,wire_length_um,1.65837e+06
