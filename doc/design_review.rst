@@ -98,16 +98,16 @@ to come.
        analysis feeds the grid only where the chip's straps cross the block's
        pins, at the pitch stated in the physical plan.
      - ``signoff ir`` with power sources at that pitch, both levels, run
-       pass-2: 0.134% on IHP (ECO database), 1.09% on ASAP7 (routed database)
+       pass-3: 0.131% on IHP and 1.15% on ASAP7 (signed-off databases)
    * - R11
      - The ASAP7 output budget seemed smaller than clock insertion plus
        clock-to-output (404 against 376 ps).
      - not a fault
      - Port budgets count from the mean clock arrival, so insertion cancels.
        The remaining risk is port-register skew, held to 30 ps.
-     - ``signoff clocks`` and ``scripts/port_timing.tcl``, run pass-2: port
-       registers within 9.5 ps of the mean on ASAP7 and 0.106 ns on IHP; worst
-       port setup slack 236 ps on ASAP7 and 1.647 ns on IHP
+     - ``signoff clocks`` and ``scripts/port_timing.tcl``, run pass-3: port
+       registers within 18.3 ps of the mean on ASAP7 and 0.094 ns on IHP; worst
+       port setup slack 214 ps on ASAP7 and 1.452 ns on IHP
    * - R12
      - The event file read loop with a binary pointer was 5.3 to 5.9 ns on IHP.
      - near miss

@@ -150,3 +150,23 @@ are ideal and parasitics come from placement estimates.
      - 0 (router)
      - not recorded
      - :doc:`pass3`
+   * - pass-3 clean
+     - ``trig_asap7``
+     - clean ``make -j2 signoff`` at 185e36b, SIGNOFF PASS
+     - +47.4 ps (sign-off)
+     - 0
+     - +2.8 ps (fast, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 30,044 cells, 62.5%
+     - :doc:`pass3`
+   * - pass-3 clean
+     - ``trig_ihp``
+     - clean ``make signoff-trig_ihp`` at 29a8402, SIGNOFF PASS
+     - +0.125 ns (sign-off)
+     - 0
+     - +0.026 ns (fast, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 38,002 cells, 64.5%
+     - :doc:`pass3`

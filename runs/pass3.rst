@@ -202,3 +202,166 @@ kept, with the event file by the register strip.
 .. image:: images/pass3_ihp_placed_held.png
 
 *All guides, seeds held through global placement: the setting kept.*
+
+Clean runs
+==========
+
+Both levels were rebuilt from empty build folders in fresh clones, on 7 threads
+each: ``trig_asap7`` by ``make -j2 signoff`` at commit 185e36b (its IHP half
+was the guided run above, stopped in its ECO), and ``trig_ihp`` by
+``make signoff-trig_ihp`` at commit 29a8402. The two commits differ only in
+``flow/ihp/config.mk`` and in documents, and every stage hash of both levels
+(synthesis to ECO) is the same at the commit of this record, so a
+``make signoff`` there rebuilds the same databases. Both runs passed with
+``--record``, and ``runs/signoff.csv`` holds their rows.
+
+.. code-block:: text
+
+    PASS  slack        30 of 30 items passed, 130 s
+    PASS  drc          3 of 3 items passed, 777 s
+    SIGNOFF PASS trig_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SCAN SHIFT PASS: 8 chains, 1414 shift cycles
+    PORT TIMING PASS: worst slack 0.214 ns at smp_out_valid, port-register skew up to 0.017 ns (limit 0.030), insertion 0.229 ns
+    ok    SLVT 24.5% of 30012 cells (at most 32%)
+    LAYOUT CHECK PASS
+    OWN CHECKS PASS: trig_asap7
+
+    PASS  drc          3 of 3 items passed, 2221 s
+    SIGNOFF PASS trig_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SCAN SHIFT PASS: 8 chains, 1414 shift cycles
+    PORT TIMING PASS: worst slack 1.452 ns at smp_out_data[16], port-register skew up to 0.102 ns (limit 0.107), insertion 1.541 ns
+    LAYOUT CHECK PASS
+    CURRENT DENSITY PASS: 2 nets within the technology LEF's limits
+    OWN CHECKS PASS: trig_ihp
+
+trig_asap7
+----------
+
+Detailed routing went from 9,181 violations after its first pass to 1,243,
+988, 28 and 0, in 121 minutes on 7 threads (pass-2: 99 minutes on 8). With
+sign-off's extraction of ``final.odb`` the ECO found nothing to repair at
+either corner, so it changed no cell and started no routing:
+
+.. code-block:: text
+
+    ECO before repair
+      slow  setup WNS 0.0000 TNS 0.0000 (0)  hold WNS 0.0000 TNS 0.0000 (0)
+      fast  setup WNS 0.0000 TNS 0.0000 (0)  hold WNS 0.0000 TNS 0.0000 (0)
+    ECO: 0 cells new or resized
+    ECO: 0 nets rerouted
+    ECO: no net to reroute, wiring unchanged
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - pass-2
+     - pass-3
+   * - hold buffers at the tree, at global route, in the ECO
+     - 2,361, 273, 1
+     - 1,112, 163, 0
+   * - worst scan-link hold, FF
+     - -0.025 ps (``final.odb``), -0.346 ps (``eco.odb``)
+     - +3.7 ps, ``u_event_file/g_entry[23].stored[9]`` SI
+   * - worst functional hold, FF
+     - not recorded separately
+     - +2.8 ps, ``u_sample_delay/g_stage[7].stage_data[126]`` D
+   * - hold, SS / TT
+     - +13.0 / +4.4 ps
+     - +14.7 / +7.3 ps
+   * - setup, SS / TT / FF
+     - +74.4 / +204.0 / +243.7 ps
+     - +47.4 / +226.4 / +260.4 ps
+   * - placed cells, utilization, SLVT
+     - 31,357, 64%, 23.5%
+     - 30,044, 62.5%, 24.5%
+   * - wire length
+     - 158.2 mm
+     - 170.1 mm
+   * - port registers from the mean ``clk_core`` arrival
+     - 9.5 ps
+     - 18.3 ps (bar 40 ps in sign-off, 30 ps in the plan)
+   * - power on the workload, IR drop
+     - 26.9 mW, 1.09%
+     - 26.9 mW, 1.15%
+   * - DRC, LVS
+     - pass (16,190 markers of stock classes), pass
+     - pass (16,270 markers of stock classes), pass
+
+The worst setup path at SS is now an event-file clock-gate enable
+(``u_front/s8_count[1]`` to ``u_event_file/g_entry[20].u_gate``, +47.4 ps),
+the class that IHP's margins were raised for in pass-2. Wire length grew by 7%.
+The chains now walk each clock group on its own, so their links are longer, but
+the wire of the scan nets was not measured separately.
+
+To check the hold margin, the hold slack of every endpoint under 30 ps at FF was
+taken twice: from a fresh global route of ``5_1_grt.odb`` with its estimated
+parasitics, and from ``final.odb`` with sign-off's SPEF (both in OpenROAD with
+the flow's SDC, without the 5% derates). Over the 7,404 endpoints in both
+lists, sign-off minus estimate had a median of -0.57 ps, a 5th percentile of
+-3.1 ps and a worst of -7.3 ps, on scan and functional endpoints alike. So the
+estimate is optimistic by more than 6 ps on a few endpoints, which had enough
+slack at global route, and the worst endpoint at sign-off kept 2.8 ps. The fresh
+global route is not the flow's own (whose worst hold after repair was +6.0 ps),
+so these figures bound the error rather than measure the flow's exactly.
+
+.. image:: images/pass3_asap7_eco.png
+
+*Cells of the signed-off* ``eco.odb`` *of* ``trig_asap7`` *by unit.*
+
+trig_ihp
+--------
+
+The unguided placement came out as in pass-2. The tree's repair added 135 hold
+buffers and global routing 24, with no overflow (Metal2 66.6%, Metal3 55.9%).
+Detailed routing went from 8,262 violations to 0 in seven passes, in 25 minutes.
+Sign-off's extraction of ``final.odb`` left one endpoint 0.070 ns short at the
+slow corner, and the ECO resized three cells and rerouted nine nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - pass-2
+     - pass-3
+   * - setup, slow / typical / fast
+     - +0.125 / +1.553 / +1.929 ns
+     - +0.125 / +1.379 / +1.816 ns
+   * - hold, fast
+     - +0.024 ns
+     - +0.026 ns, at the input register ``u_front/u_input/data[7]``
+   * - placed cells, utilization
+     - 37,973, 64.4%
+     - 38,002, 64.5%
+   * - wire length
+     - 1.582 m
+     - 1.658 m
+   * - port-register skew, sign-off and own check
+     - 0.106 ns, 0.086 ns
+     - 0.094 ns, 0.102 ns (limit 0.107)
+   * - worst port setup slack (own check)
+     - 1.647 ns
+     - 1.452 ns at ``smp_out_data[16]``
+   * - power on the workload, IR drop
+     - 100.5 mW, 0.134%
+     - 100.9 mW, 0.131%
+   * - worst current density (own check)
+     - Metal1 at 30.5% of the limit
+     - Metal1 at 33.2% of the limit
+
+The worst setup path at the slow corner is an event-file clock-gate enable
+(``u_front/s8_count[2]`` to ``u_event_file/g_entry[23].u_gate``, +0.125 ns), as
+on ASAP7.
+
+.. image:: images/pass3_ihp_eco.png
+
+*Cells of the signed-off* ``eco.odb`` *of* ``trig_ihp`` *by unit, placed
+without guides.*
+
+Not done
+--------
+
+A single ``make -j2 signoff`` of both levels at one commit from an empty build
+was started at commit aa2bd9b after these runs; its result is not part of this
+record. CI (``.ci/run``) passed in a fresh clone of commit 566561a, with the new
+limits: 8 passed, 0 failed.
