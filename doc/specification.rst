@@ -558,6 +558,7 @@ that stage's valid bit, one for each stage's settings copy, and one for each
 event file entry. Their test enable is ``scan_en``.
 
 Full scan uses eight chains, seven on ``clk_core`` and one on ``clk_reg``,
-stitched by location after placement, with no chain ending on a synchronizer's
-first stage. In mode ``shift``, ``scan_en`` is high and both clocks run at the
+stitched by location after placement, one clock group (the flops behind one
+clock gate, or the ungated ones) after another, with no chain ending on a
+synchronizer's first stage. In mode ``shift``, ``scan_en`` is high and both clocks run at the
 shift period (10 ns on ASAP7, 40 ns on IHP). Capture is timed in mode ``func``.
