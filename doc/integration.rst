@@ -99,7 +99,10 @@ in every view. The target fails if any of the files below is missing or empty.
 
 The slow corner is SS on ASAP7 and ``slow_1p08V_125C`` on IHP, and the fast
 corner is FF and ``fast_1p32V_m40C``. The SPEF files divide hierarchical names
-with ``|``.
+with ``|``. On ASAP7 the two SPEF files are the same, because sign-off's
+extraction rules for that kit have one RC corner (pass-3: 28.53 pF of wire
+capacitance at SS, TT and FF alike). On IHP the rules are nominal, and sign-off
+takes the slow and fast RC as their capacitance times 1.12 and 0.88.
 
 Each timing model is written in an OpenROAD session with only its own corner's
 libraries loaded. With both corners in one session, the fast model would carry
