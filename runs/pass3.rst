@@ -363,5 +363,5 @@ Not done
 
 A single ``make -j2 signoff`` of both levels at one commit from an empty build
 was started at commit aa2bd9b after these runs; its result is not part of this
-record. CI (``.ci/run``) passed in a fresh clone of commit 566561a, with the new
-limits: 8 passed, 0 failed.
+record. CI (``.ci/run``) passed in fresh clones of commits 566561a and b7ddbab,
+with the new limits: 8 passed, 0 failed.
