@@ -206,8 +206,19 @@ kept, with the event file by the register strip.
 Clean runs
 ==========
 
-Both levels were rebuilt from empty build folders in fresh clones, on 7 threads
-each: ``trig_asap7`` by ``make -j2 signoff`` at commit 185e36b (its IHP half
+The first ``make -j2 signoff`` (commit aeb581a) stopped in both floorplans
+within minutes. Given make's jobserver, the flow's own makefile built its
+floorplan outputs in parallel and raced on them:
+
+.. code-block:: text
+
+    make[2]: *** No rule to make target '.../base/2_1_floorplan.sdc', needed by '.../base/2_floorplan.sdc'.  Stop.
+
+The project's makefile now calls the flow with ``-j1`` (185e36b), so each level
+runs its steps in order while the two levels run side by side.
+
+Both levels were then rebuilt from empty build folders in fresh clones, on 7
+threads each: ``trig_asap7`` by ``make -j2 signoff`` at commit 185e36b (its IHP half
 was the guided run above, stopped in its ECO), and ``trig_ihp`` by
 ``make signoff-trig_ihp`` at commit 29a8402. The two commits differ only in
 ``flow/ihp/config.mk`` and in documents, and every stage hash of both levels
