@@ -152,8 +152,8 @@ routing, this placement had no overflow (Metal2 72.9%, Metal3 63.0%, Metal4
 the tree's repair setup was +0.17 ns, after repair at global route +0.014 ns
 (estimate), with 161 hold buffers in all.
 
-Judged there, the held seeds were committed (aeb581a) and built in the first
-clean ``make -j2 signoff`` of this pass. Detailed routing went from 10,186
+Judged there, the held seeds were committed (aeb581a) and built in the clean
+``make -j2 signoff`` of this pass at commit 185e36b. Detailed routing went from 10,186
 violations to 0 in eight passes. But sign-off's own extraction of
 ``final.odb``, read by the ECO, gave -0.89 ns at the slow corner on 43
 endpoints:
@@ -181,7 +181,7 @@ kept, with the event file by the register strip.
 
 .. image:: images/pass3_ihp_guided_final.png
 
-*The guided IHP level after routing (commit aeb581a), not signed off.*
+*The guided IHP level after routing (commit 185e36b), not signed off.*
 
 .. image:: images/pass3_ihp_placed_nog.png
 
