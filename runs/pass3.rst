@@ -373,6 +373,10 @@ Not done
 --------
 
 A single ``make -j2 signoff`` of both levels at one commit from an empty build
-was started at commit aa2bd9b after these runs; its result is not part of this
+was started at commit aa2bd9b after these runs. Its ``trig_ihp`` half gave
+``SIGNOFF PASS`` with the own checks passing, and ``--record`` left
+``runs/signoff.csv`` unchanged, so every figure repeated. Its ``trig_asap7``
+half was in detailed routing when this record was written, with the same
+router counts so far (9,181, then 1,243), and its result is not part of this
 record. CI (``.ci/run``) passed in fresh clones of commits 566561a and b7ddbab,
 with the new limits: 8 passed, 0 failed.

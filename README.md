@@ -21,8 +21,9 @@ build in a fresh clone: `trig_asap7` by `make -j2 signoff` at commit 185e36b
 and `trig_ihp` by `make signoff-trig_ihp` at commit 29a8402. The two commits
 differ only in the IHP placement setting and in documents, and every stage hash
 of both levels is the same at commit aa2bd9b and later, so `make signoff` there
-rebuilds the same databases. A single `make -j2 signoff` of both levels at one
-commit had not finished when these figures were written. The project's own
+rebuilds the same databases. A single `make -j2 signoff` of both levels from
+an empty build at commit aa2bd9b repeated `trig_ihp`'s pass with the same
+figures; its `trig_asap7` half had not finished when this was written. The project's own
 checks pass on both signed-off databases, and `make signoff` writes the hand-off
 views of each level.
 
