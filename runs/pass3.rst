@@ -369,14 +369,19 @@ on ASAP7.
 *Cells of the signed-off* ``eco.odb`` *of* ``trig_ihp`` *by unit, placed
 without guides.*
 
-Not done
---------
+One run at one commit
+---------------------
 
 A single ``make -j2 signoff`` of both levels at one commit from an empty build
-was started at commit aa2bd9b after these runs. Its ``trig_ihp`` half gave
-``SIGNOFF PASS`` with the own checks passing, and ``--record`` left
-``runs/signoff.csv`` unchanged, so every figure repeated. Its ``trig_asap7``
-half was in detailed routing when this record was written, with the same
-router counts so far (9,181, then 1,243), and its result is not part of this
-record. CI (``.ci/run``) passed in fresh clones of commits 566561a and b7ddbab,
+was started at commit aa2bd9b after these runs. It gave ``SIGNOFF PASS`` on
+both levels with the own checks passing, and ``--record`` left
+``runs/signoff.csv`` unchanged, so every recorded figure repeated. The ASAP7
+router counts (9,181, 1,243, 988, 28, 0) and the empty ECO repeated too.
+
+.. code-block:: text
+
+    SIGNOFF PASS trig_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    OWN CHECKS PASS: trig_ihp
+    SIGNOFF PASS trig_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    OWN CHECKS PASS: trig_asap7 CI (``.ci/run``) passed in fresh clones of commits 566561a and b7ddbab,
 with the new limits: 8 passed, 0 failed.

@@ -22,8 +22,8 @@ and `trig_ihp` by `make signoff-trig_ihp` at commit 29a8402. The two commits
 differ only in the IHP placement setting and in documents, and every stage hash
 of both levels is the same at commit aa2bd9b and later, so `make signoff` there
 rebuilds the same databases. A single `make -j2 signoff` of both levels from
-an empty build at commit aa2bd9b repeated `trig_ihp`'s pass with the same
-figures; its `trig_asap7` half had not finished when this was written. The project's own
+an empty build at commit aa2bd9b then gave `SIGNOFF PASS` on both, with the own
+checks passing and every recorded figure the same. The project's own
 checks pass on both signed-off databases, and `make signoff` writes the hand-off
 views of each level.
 
