@@ -191,7 +191,9 @@ Transfers
 The port samples its inputs at each rising edge of ``clk_reg``. The requester
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds
 them until the cycle in which ``reg_ack`` is high. A transfer completes at the
-edge that ends that cycle. ``reg_ack`` is high for one cycle at a time.
+edge that ends that cycle. ``reg_ack`` is high for one cycle at a time. What a
+request returns or writes is undefined if these inputs change before its
+``reg_ack``.
 
 A request is *accepted* at the first edge that samples ``reg_req`` high while
 the port is idle and the logic behind the addressed register is ready. The port
@@ -370,7 +372,9 @@ edge its second flop, and logic acts at the third. In the sequences below,
      - 0 while the core is in reset, 1 from the first edge after it
    * - core ready
      - core
-     - 0 in reset, set when a load that started after the reset completes
+     - 0 in reset, set at the edge at which the marker of a load that the
+       core started after the reset has passed stage 13, whether or not the
+       load request is still up to be answered
    * - load answer
      - core
      - rises when the marker has passed stage 13 if the request is still up,
@@ -443,13 +447,18 @@ Requests that meet
    * - a ``COMMIT`` while the core is in reset
      - waits until the core is running, then loads and completes
    * - a core reset during a load
-     - the load completes after the core leaves reset (the request is still
-       high, and the core answers it); if the answer had already been seen, the
-       core's own need for a load starts another. Either way the core ends with
-       the shadow values
+     - the ``COMMIT`` is acknowledged after the core leaves reset, and the core
+       ends with the shadow values. If the register side had already seen the
+       core's answer, the core's own need for a load starts another load.
+       If the answer was still in the register side's synchronizer, the
+       request falls unanswered, and the load that the core starts after the
+       reset on the old request makes it ready
    * - a core reset during a status read
-     - the read completes after the core leaves reset and is ready, with the
-       status as it then stands
+     - if the register side sees the core's answer before it sees the core not
+       ready, the read completes with the status copied before the reset, even
+       while the core is still in reset. Otherwise the read is withdrawn and
+       completes after the core leaves reset and is ready, with the status as
+       it then stands
    * - a register reset during any transfer
      - the transfer is abandoned without ``reg_ack``; a request still held after
        the reset is accepted anew, after the load of the reset values

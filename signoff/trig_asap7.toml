@@ -137,3 +137,10 @@ reason = "status snapshot, held by the core from its answer until the next reque
 what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the widest register field is 24 bits (WIDTH_MIN and WIDTH_MAX), so write data bits 31 to 24 are never stored"
+
+# Faults
+# One trigger mode's mark one cycle late must fail the bench, because the
+# latency is checked in every mode. The RTL is shared, so ASAP7 alone runs it.
+[[fault]]
+patch = "tests/cases/mark_delay.patch"
+fails = "bench"

@@ -46,6 +46,11 @@ package trig_model_pkg;
     int             lane;
     int             frac;
     int             tag;
+    int             mode;
+    bit             slope_rule;
+    int             holdoff;
+    bit             held;
+    bit             refused;
   } block_t;
 
   typedef enum int {
@@ -109,6 +114,7 @@ package trig_model_pkg;
     bit open_valid;
     int open_pos, open_age;
     int holdoff_left;
+    bit held, refused;
     int unsigned file_entry[32];
     bit file_valid[32];
     int write_index;
@@ -218,6 +224,8 @@ package trig_model_pkg;
       trg      = 0;
       trg_lane = 0;
       trg_frac = 0;
+      held     = 0;
+      refused  = 0;
       events.delete();
       if (!valid) return;
 
@@ -304,7 +312,10 @@ package trig_model_pkg;
           end
           default: ;
         endcase
-        if (slope_rule && !e.slope_ok) candidate = 0;
+        if (slope_rule && !e.slope_ok && candidate) begin
+          refused   = 1;
+          candidate = 0;
+        end
         if (candidate && !found) begin
           found      = 1;
           mark_event = e;
@@ -314,6 +325,7 @@ package trig_model_pkg;
 
       // holdoff and mark
       if (holdoff_left > 0) begin
+        held = found;
         holdoff_left--;
       end else if (found) begin
         trg          = 1;
@@ -354,8 +366,14 @@ package trig_model_pkg;
     bit     hist_entry_valid[RING][32];
     int unsigned snap_status, snap_entry, snap_overrun, snap_marks;
 
+    // loads begun by a marker, answered, and begun by the port on its own, and whether the port
+    // had seen the load answer when the last core reset began
+    int           markers, answers, automatic_loads;
+    bit           answer_seen_at_reset;
+
     bit           exp_out_valid, exp_trg_valid, exp_data_known;
     int           exp_trg_lane, exp_trg_frac, exp_tag;
+    block_t       exp_block;
     logic [159:0] exp_out_data;
 
     // register domain
@@ -374,7 +392,6 @@ package trig_model_pkg;
 
     bit          exp_ack;
     int unsigned exp_rdata, exp_rdata_mask;
-    bit          loose;
 
     function new(int depth);
       this.depth  = depth;
@@ -386,6 +403,10 @@ package trig_model_pkg;
       core_rst_s2       = 1;
       core_defined      = 0;
       core_in_reset     = 0;
+      markers           = 0;
+      answers           = 0;
+      automatic_loads   = 0;
+      answer_seen_at_reset = 0;
       core_edge         = 0;
       core_last_reset   = -1000;
       running           = 0;
@@ -438,7 +459,6 @@ package trig_model_pkg;
       exp_ack        = 0;
       exp_rdata      = 0;
       exp_rdata_mask = '1;
-      loose          = 0;
     endfunction
 
     function void set_depth(int d);
@@ -460,6 +480,11 @@ package trig_model_pkg;
         pipe[i].lane  = 0;
         pipe[i].frac  = 0;
         pipe[i].tag   = -1;
+        pipe[i].mode  = 0;
+        pipe[i].slope_rule = 0;
+        pipe[i].holdoff = 0;
+        pipe[i].held  = 0;
+        pipe[i].refused = 0;
       end
     endfunction
 
@@ -526,6 +551,7 @@ package trig_model_pkg;
       core_edge++;
       core_rst_s2 = core_rst_s1;
       core_rst_s1 = rst_pin;
+      if (in_reset && !core_in_reset) answer_seen_at_reset = state == PORT_LOAD_LOW || state == PORT_COMMIT_ACK;
       core_in_reset = in_reset;
       accepted = 0;
 
@@ -547,26 +573,28 @@ package trig_model_pkg;
         exp_tag        = -1;
       end else begin
         // load handshake, core side
-        if (!loose) begin
-          case (load_phase)
-            0: if (load_req_s2) begin
-                 marker      = 1;
-                 marker_edge = core_edge;
-                 load_phase  = 1;
-               end
-            1: if (core_edge == marker_edge + 14) begin
-                 // no answer to a request that has fallen meanwhile (a register reset)
-                 load_answer = load_req_s2;
-                 load_phase  = load_req_s2 ? 2 : 0;
-               end
-            2: if (!load_req_s2) begin
-                 load_answer = 0;
-                 ready       = 1;
-                 load_phase  = 0;
-               end
-            default: ;
-          endcase
-        end
+        case (load_phase)
+          0: if (load_req_s2) begin
+               markers++;
+               marker      = 1;
+               marker_edge = core_edge;
+               load_phase  = 1;
+             end
+          // The load is complete once the marker has passed stage 13, which makes the core ready
+          // even when the request has fallen meanwhile and gets no answer (a register reset, or a
+          // request seen again after a core reset that came after the answer).
+          1: if (core_edge == marker_edge + 14) begin
+               load_answer = load_req_s2;
+               answers    += int'(load_req_s2);
+               ready       = 1;
+               load_phase  = load_req_s2 ? 2 : 0;
+             end
+          2: if (!load_req_s2) begin
+               load_answer = 0;
+               load_phase  = 0;
+             end
+          default: ;
+        endcase
 
         // the block captured at this edge
         if (marker) core.commit(load_settings);
@@ -578,16 +606,19 @@ package trig_model_pkg;
         pipe[slot].lane  = lane;
         pipe[slot].frac  = frac;
         pipe[slot].tag   = in_valid ? tag : -1;
+        pipe[slot].mode  = core.mode;
+        pipe[slot].slope_rule = core.slope_rule;
+        pipe[slot].holdoff = core.holdoff_setting;
+        pipe[slot].held  = core.held;
+        pipe[slot].refused = core.refused;
         accepted = in_valid;
 
         // status snapshot
-        if (!loose) begin
-          if (!snap_answer && snap_req_s2 && ready_pre) begin
-            take_snapshot(core_edge);
-            snap_answer = 1;
-          end else if (snap_answer && !snap_req_s2) begin
-            snap_answer = 0;
-          end
+        if (!snap_answer && snap_req_s2 && ready_pre) begin
+          take_snapshot(core_edge);
+          snap_answer = 1;
+        end else if (snap_answer && !snap_req_s2) begin
+          snap_answer = 0;
         end
 
         running = 1;
@@ -599,6 +630,7 @@ package trig_model_pkg;
         exp_trg_lane  = exp_trg_valid ? b.lane : 0;
         exp_trg_frac  = exp_trg_valid ? b.frac : 0;
         exp_tag       = b.tag;
+        exp_block     = b;
         if (b.valid) begin
           exp_out_data   = b.data;
           exp_data_known = 1;
@@ -618,6 +650,7 @@ package trig_model_pkg;
       load_req       = 1;
       load_settings  = shadow;
       load_is_commit = is_commit;
+      if (!is_commit) automatic_loads++;
       reset_load_due = 0;
       state          = PORT_LOAD;
     endfunction
@@ -653,7 +686,7 @@ package trig_model_pkg;
         exp_ack        = 0;
         exp_rdata      = 0;
         exp_rdata_mask = '1;
-      end else if (!loose) begin
+      end else begin
         exp_ack        = 0;
         exp_rdata      = 0;
         exp_rdata_mask = '1;
@@ -714,7 +747,8 @@ package trig_model_pkg;
             endcase
             state = PORT_SNAP_ACK;
           end
-          PORT_SNAP_ACK: state = PORT_SNAP_LOW;
+          // an answer that a core reset took down early is seen low here already
+          PORT_SNAP_ACK: state = snap_answer_s2 ? PORT_SNAP_LOW : PORT_IDLE;
           PORT_SNAP_LOW: if (!snap_answer_s2) state = PORT_IDLE;
           default: state = PORT_IDLE;
         endcase
@@ -730,39 +764,6 @@ package trig_model_pkg;
       load_answer_s1 = load_answer;
       snap_answer_s2 = snap_answer_s1;
       snap_answer_s1 = snap_answer;
-    endfunction
-
-    // Handshake timing is not modelled from here on (a reset of the core in the middle of a load).
-    function void go_loose();
-      loose = 1;
-    endfunction
-
-    // Back to exact checking once the bench knows both sides are quiet and the input has been
-    // idle since go_loose: the core then runs on the shadow values, from empty blocks.
-    function void resync();
-      loose          = 0;
-      state          = PORT_IDLE;
-      load_req       = 0;
-      snap_req       = 0;
-      reset_load_due = 0;
-      hold_until_ready = 0;
-      running_s1     = running;
-      running_s2     = running;
-      ready          = running;
-      ready_s1       = ready;
-      ready_s2       = ready;
-      load_phase     = 0;
-      load_answer    = 0;
-      snap_answer    = 0;
-      load_answer_s1 = 0;
-      load_answer_s2 = 0;
-      snap_answer_s1 = 0;
-      snap_answer_s2 = 0;
-      load_req_s1    = 0;
-      load_req_s2    = 0;
-      snap_req_s1    = 0;
-      snap_req_s2    = 0;
-      core.commit(shadow);
     endfunction
 
     function bit port_busy();

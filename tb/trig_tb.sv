@@ -80,10 +80,15 @@ module trig_tb;
   int     marks_seen;
   int     expectations_checked;
 
+  // tallies for each mode, slope rule and holdoff (zero or not)
+  int     cell_blocks[32], cell_marks[32], cell_held[32], cell_refused[32], cell_latency[32];
+
   // inputs
   bit     direct_inputs;
   int     in_tag;
   longint last_core_rise, last_reg_rise;
+  longint reset_begin_ps;
+  bit     core_was_in_reset;
 
   // register requests
   typedef struct {
@@ -99,8 +104,8 @@ module trig_tb;
   bit          req_active;
   int          req_next_id;
   int unsigned req_result[int];
+  longint      request_ack_ps[int];
   bit          req_done[int];
-  bit          ack_last;
   int unsigned shadow_copy[16];
   int unsigned junk_state;
 
@@ -131,6 +136,13 @@ module trig_tb;
       if (latency_min != latency_max)
         fail($sformatf("latency varies from %0d to %0d cycles", latency_min, latency_max));
       if (latency_max < 0) fail("no block reached the output");
+      for (int c = 0; c < 32; c++) begin
+        string holdoff = c % 2 ? "on" : "0";
+        if (cell_blocks[c] == 0) continue;
+        $display("cell mode %0d slope %0d holdoff %0s: %0d blocks, %0d marks, %0d held off, %0d refused by slope, mark latency %0d",
+                 c / 4, (c / 2) % 2, holdoff, cell_blocks[c], cell_marks[c],
+                 cell_held[c], cell_refused[c], cell_latency[c]);
+      end
       $display("run %s: %0d core cycles, %0d reg cycles, %0d marks, %0d hand expectations",
                test_name, model.core_edge, model.reg_edge, marks_seen, expectations_checked);
       if (errors == 0) $display("BENCH PASS");
@@ -143,6 +155,8 @@ module trig_tb;
       last_core_rise = now_ps();
       if (last_reg_rise == last_core_rise) fail("clock edges coincide");
       model.core_clock(rst_core_n, smp_in_valid, smp_in_data, in_tag);
+      if (model.core_in_reset && !core_was_in_reset) reset_begin_ps = last_core_rise;
+      core_was_in_reset = model.core_in_reset;
       if (model.core_in_reset) begin
         capture_edge.delete();
         capture_data.delete();
@@ -181,6 +195,21 @@ module trig_tb;
         fail($sformatf("hand check %0d: a mark expected", tag));
     endfunction
 
+    // A mark counts only when the model expects it in this cycle, so its latency is that of its block.
+    function automatic void tally_cell(int latency);
+      block_t b = model.exp_block;
+      int c;
+      if (!model.exp_out_valid) return;
+      c = 4 * b.mode + 2 * int'(b.slope_rule) + int'(b.holdoff != 0);
+      cell_blocks[c]++;
+      if (b.held) cell_held[c]++;
+      if (b.refused) cell_refused[c]++;
+      if (model.exp_trg_valid && trg_valid === 1'b1) begin
+        cell_marks[c]++;
+        if (latency > cell_latency[c]) cell_latency[c] = latency;
+      end
+    endfunction
+
     function automatic void core_sample();
       if (!model.core_defined) return;
 
@@ -200,17 +229,19 @@ module trig_tb;
 
       // latency from the data itself
       if (smp_out_valid === 1'b1) begin
+        int latency = -1;
         while (capture_data.size() != 0 && capture_data[0] !== smp_out_data) begin
           void'(capture_edge.pop_front());
           void'(capture_data.pop_front());
         end
         if (capture_data.size() != 0) begin
-          int latency = int'(model.core_edge - capture_edge[0]);
+          latency = int'(model.core_edge - capture_edge[0]);
           if (latency_max < 0 || latency > latency_max) latency_max = latency;
           if (latency_min < 0 || latency < latency_min) latency_min = latency;
           void'(capture_edge.pop_front());
           void'(capture_data.pop_front());
         end
+        tally_cell(latency);
       end
 
       if (throughput_window) begin
@@ -251,19 +282,14 @@ module trig_tb;
 
     function automatic void reg_sample();
       if (!model.reg_defined) return;
-      if (model.loose) begin
-        if (reg_ack === 1'b1 && ack_last) fail("reg_ack high for two cycles");
-        if (reg_ack !== 1'b1 && reg_rdata !== 32'd0) fail($sformatf("reg_rdata %h outside an acknowledge", reg_rdata));
-      end else begin
-        if (reg_ack !== model.exp_ack)
-          fail($sformatf("reg_ack %b, expected %b (port state %s)", reg_ack, model.exp_ack, model.state.name()));
-        if (reg_ack === 1'b1 || model.exp_ack) begin
-          if (((reg_rdata ^ model.exp_rdata) & model.exp_rdata_mask) != 0)
-            fail($sformatf("reg_rdata %h for address %h, expected %h", reg_rdata, req_current.addr,
-                           model.exp_rdata & model.exp_rdata_mask));
-        end else if (reg_rdata !== 32'd0) begin
-          fail($sformatf("reg_rdata %h outside an acknowledge", reg_rdata));
-        end
+      if (reg_ack !== model.exp_ack)
+        fail($sformatf("reg_ack %b, expected %b (port state %s)", reg_ack, model.exp_ack, model.state.name()));
+      if (reg_ack === 1'b1 || model.exp_ack) begin
+        if (((reg_rdata ^ model.exp_rdata) & model.exp_rdata_mask) != 0)
+          fail($sformatf("reg_rdata %h for address %h, expected %h", reg_rdata, req_current.addr,
+                         model.exp_rdata & model.exp_rdata_mask));
+      end else if (reg_rdata !== 32'd0) begin
+        fail($sformatf("reg_rdata %h outside an acknowledge", reg_rdata));
       end
       if (reg_ack === 1'b1) begin
         if (!req_active) begin
@@ -271,10 +297,10 @@ module trig_tb;
         end else begin
           req_result[req_current.id] = reg_rdata;
           req_done[req_current.id]   = 1;
+          request_ack_ps[req_current.id] = now_ps();
           req_active = 0;
         end
       end
-      ack_last = reg_ack === 1'b1;
     endfunction
 
     // ------------------------------------------------------------------------------ pins
@@ -543,6 +569,17 @@ module trig_tb;
       stim.hold(150, 16);
     endfunction
 
+    // Below, inside, above, inside: a candidate in most blocks in every mode. Steps of 200 meet
+    // the slope bounds of 300, and the steps of 400 in some periods do not.
+    function automatic void mode_staircase();
+      for (int i = 0; i < 6; i++) begin
+        stim.hold(i % 3 == 2 ? -400 : -200, 12);
+        stim.hold(0, 12);
+        stim.hold(i % 2 ? 200 : 400, 12);
+        stim.hold(0, 12);
+      end
+    endfunction
+
     task automatic test_modes();
       // pulse inside the window: entry at lane 5 of its block (f = 23), exit at lane 9 three blocks later (f = 10)
       int width = 512 * 3 + (32 * 9 + 10) - (32 * 5 + 23);
@@ -551,19 +588,24 @@ module trig_tb;
       int unsigned marks_before, marks_after;
       edge_budget = 16000;
 
-      // each mode, without and with the slope rule
+      // each mode, without and with the slope rule, without and with holdoff
       set_window(-100, 100, 20);
       set_slope(-300, 300);
       set_width(0, 'hFFFFFF);
-      for (int mode = 0; mode < 8; mode++) begin
-        for (int slope = 0; slope < 2; slope++) begin
-          set_mode(mode, slope);
-          if (mode >= 4) set_width(mode * 40, 'hFFFFFF - mode);
-          commit();
-          mode_pattern();
-          wait_stim();
+      for (int held = 0; held < 2; held++) begin
+        for (int mode = 0; mode < 8; mode++) begin
+          for (int slope = 0; slope < 2; slope++) begin
+            set_mode(mode, slope);
+            set_holdoff(6 * held);
+            if (mode >= 4) set_width(mode * 40, 'hFFFFFF - mode);
+            commit();
+            mode_pattern();
+            mode_staircase();
+            wait_stim();
+          end
         end
       end
+      set_holdoff(0);
       drain();
 
       // slope bounds met exactly, one step in every lane: a step of h after a flat run has d = h
@@ -782,18 +824,26 @@ module trig_tb;
       drain();
     endtask
 
-    // pulses longer than the 14-bit block count
+    // Pulses longer than the 14-bit block count, then at the age limit. The entry is at lane 5
+    // (f = 23) and the exit at lane 9 (f = 10) of the block whose age is given.
     task automatic test_long();
-      longint width = 512 * longint'(16384 + 100) + (32 * 9 + 10) - (32 * 5 + 23);
-      edge_budget = 40000;
+      int ages[5] = '{16384 + 100, 16384 + 100, 32766, 32767, 32767 + 300};
+      int marks_after[5] = '{0, 1, 2, 2, 2};
+      edge_budget = 140000;
       set_window(-100, 100, 20);
       set_slope(-4096, 4095);
       set_mode(4, 0);
 
-      for (int pass = 0; pass < 2; pass++) begin
-        // long pulse against a short maximum, then against a long minimum
-        if (pass == 0) set_width(0, 200 * 512);
-        else set_width(int'(width), 'hFFFFFF);
+      foreach (ages[pass]) begin
+        longint width = 512 * longint'(ages[pass]) + (32 * 9 + 10) - (32 * 5 + 23);
+        int unsigned marks;
+        // Against a short maximum, against a long minimum equal to the width, against both limits
+        // at the longest interval that can be measured, then with a saturated age and any width.
+        case (pass)
+          0: set_width(0, 200 * 512);
+          1, 2: set_width(int'(width), int'(width));
+          default: set_width(0, 'hFFFFFF);
+        endcase
         commit();
         blocks_of(-300, 2);
         stim.hold(-300, 5);
@@ -802,19 +852,20 @@ module trig_tb;
         stim.gap(5);
         stim.hold(0, 16 * 6000);
         stim.gap(1);
-        stim.hold(0, 16 * (16384 + 99 - 11000) + 9);
-        if (pass == 0) stim.expect_none();
-        else stim.expect_mark(9, 10);
+        stim.hold(0, 16 * (ages[pass] - 1 - 11000) + 9);
+        if (pass == 1 || pass == 2) stim.expect_mark(9, 10);
+        else stim.expect_none();
         // stays above, so that no other pair closes
         stim.hold(300, 7 + 32);
         drain();
-      end
-      begin
-        int unsigned marks, status, entry;
         read_reg(A_MARKS, marks);
         expectations_checked++;
-        if (marks != 1) fail($sformatf("long pulses gave %0d marks, expected 1", marks));
-        // the newest event carries the block count after its wrap at 16,384
+        if (marks != marks_after[pass])
+          fail($sformatf("a pulse of age %0d leaves MARK_COUNT at %0d, expected %0d", ages[pass], marks, marks_after[pass]));
+      end
+      begin
+        int unsigned status, entry;
+        // the newest event carries the block count after its wraps at 16,384
         read_reg(A_STATUS, status);
         write_reg(A_EVENT_INDEX, ((status >> 8) + model.depth - 1) % model.depth);
         read_reg(A_EVENT_ENTRY, entry);
@@ -897,8 +948,7 @@ module trig_tb;
     task automatic test_core_reset();
       int unsigned value;
       int id;
-      int phases[8] = '{-1, 0, 5, 15, 30, 50, 70, 90};
-      edge_budget = 20000;
+      edge_budget = 60000;
 
       // core reset alone in mid-traffic after a commit: the automatic load brings the shadow values back
       set_window(-100, 100, 20);
@@ -987,45 +1037,120 @@ module trig_tb;
       reg_cycles(40);
       wait_port_idle();
 
-      // core reset during a commit, at several phases; each ends on the shadow values
-      foreach (phases[p]) begin
-        int delay = (phases[p] * commit_cycles()) / 100;
-        bit entry_mode = p % 2 == 0;
-        drain();
-        set_mode(entry_mode ? 1 : 2, 0);
-        set_window(-100 + 4 * p, 100, 20);
-        if (phases[p] < 0) begin
-          // the core is already in reset when the COMMIT arrives, and the register side may not know yet
-          @(reg_tick);
-          model.go_loose();
-          id = push_request(1, A_COMMIT, 0);
-          core_reset_pin(1'b0);
-          core_cycles(int'(2 * ratio) + 3);
-          core_reset_pin(1'b1);
-        end else begin
-          id = push_request(1, A_COMMIT, 0);
-          while (!model.load_in_progress()) @(reg_tick);
-          core_cycles(delay);
-          model.go_loose();
-          pulse_core_reset(5);
+      // A core reset during a commit, from the core already in reset when the COMMIT arrives to
+      // past its acknowledge, one phase every few core cycles. Each ends on the shadow values.
+      begin
+        int step = ratio > 6.0 ? 3 : 1;
+        int last = commit_cycles() + 10;
+        int unseen = 0, unseen_unanswered = 0, seen = 0, seen_reloaded = 0, whole = 0;
+        for (int delay = -step; delay <= last; delay += step) begin
+          int markers, answers, automatic_loads;
+          longint release_ps;
+          bit entry_mode = (delay / step) % 2 == 0;
+          int offset = 4 * ((delay / step) % 8);
+          drain();
+          set_mode(entry_mode ? 1 : 2, 0);
+          set_window(-100 + offset, 100, 20);
+          if (delay < 0) begin
+            // the register side may not know of the reset yet
+            @(reg_tick);
+            id = push_request(1, A_COMMIT, 0);
+            core_reset_pin(1'b0);
+            core_cycles(int'(2 * ratio) + 3);
+            core_reset_pin(1'b1);
+          end else begin
+            id = push_request(1, A_COMMIT, 0);
+            while (!model.load_in_progress()) @(reg_tick);
+            core_cycles(delay);
+            pulse_core_reset(5);
+          end
+          markers = model.markers;
+          answers = model.answers;
+          automatic_loads = model.automatic_loads;
+          while (model.core_in_reset) @(core_tick);
+          release_ps = now_ps();
+          wait_request(id, value);
+
+          // the input has been idle since the reset, so the status is stable whenever the read lands
+          read_reg(A_STATUS, value);
+          expectations_checked++;
+          if (value !== model.idle_status())
+            fail($sformatf("STATUS %h after a reset during a commit, expected %h", value, model.idle_status()));
+
+          // Answer not yet seen: the COMMIT completes after the core leaves reset. Answer seen:
+          // another load follows, begun by the core for the request it still sees or by the port.
+          expectations_checked++;
+          if (request_ack_ps[id] < reset_begin_ps) begin
+            whole++;
+          end else if (model.answer_seen_at_reset) begin
+            seen++;
+            if (model.automatic_loads > automatic_loads) seen_reloaded++;
+            if (model.markers == markers) fail($sformatf("no load after a core reset %0d cycles into a commit", delay));
+          end else begin
+            // The answer may still be on its way to the port, which then lowers the request. The
+            // core's load for the request it saw after the reset makes it ready, unanswered.
+            if (model.answers > answers) unseen++;
+            else unseen_unanswered++;
+            if (request_ack_ps[id] < release_ps)
+              fail($sformatf("COMMIT acknowledged before the core left a reset %0d cycles into it", delay));
+            if (model.markers == markers) fail($sformatf("no load after a core reset %0d cycles into a commit", delay));
+          end
+          blocks_of(-300, 2);
+          if (entry_mode) stim.expect_mark(0, (32 * (220 + offset)) / 300);
+          else stim.expect_none();
+          blocks_of(0, 1);
+          if (entry_mode) stim.expect_none();
+          else stim.expect_mark(0, 10);
+          blocks_of(300, 1);
+          blocks_of(-300, 1);
+          drain();
         end
-        wait_request(id, value);
-        // the input has been idle since the reset, so the status is stable whenever the read lands
-        read_reg(A_STATUS, value);
-        expectations_checked++;
-        if (value !== model.idle_status())
-          fail($sformatf("STATUS %h after a reset during a commit, expected %h", value, model.idle_status()));
-        reg_cycles(14);
-        model.resync();
-        blocks_of(-300, 2);
-        if (entry_mode) stim.expect_mark(0, (32 * (220 + 4 * p)) / 300);
-        else stim.expect_none();
-        blocks_of(0, 1);
-        if (entry_mode) stim.expect_none();
-        else stim.expect_mark(0, 10);
-        blocks_of(300, 1);
-        blocks_of(-300, 1);
-        drain();
+        $display("core reset during a commit: %0d before the answer was seen (%0d answered after the reset, %0d not), %0d after (%0d reloaded by the port), %0d after the acknowledge",
+                 unseen + unseen_unanswered, unseen, unseen_unanswered, seen, seen_reloaded, whole);
+      end
+
+      // A core reset around a status read, at every phase from before its acceptance to after its
+      // acknowledge. The read completes with the old status if its answer is seen before the core
+      // is seen not ready, or else after the load that follows the reset, with the status of the
+      // idle core.
+      begin
+        int addresses[4] = '{A_STATUS, A_OVERRUN, A_MARKS, A_EVENT_ENTRY};
+        int step = ratio > 6.0 ? 2 : 1;
+        int untouched = 0, old_status = 0, new_status = 0;
+        set_window(-100, 100, 20);
+        set_mode(3, 0);
+        commit();
+        for (int delay = 0; delay <= int'(5 * ratio) + 12; delay += step) begin
+          int unsigned before_reset;
+          int address = addresses[(delay / step) % 4];
+          longint ready_ps;
+          blocks_of(-300, 2);
+          blocks_of(0, 1);
+          stim.square(0, 200, 1, 16);
+          blocks_of(300, 1);
+          drain();
+          read_reg(address, before_reset);
+          @(reg_tick);
+          id = push_request(0, address, 0);
+          core_cycles(delay);
+          pulse_core_reset(5);
+          while (model.core_in_reset || !model.ready) @(core_tick);
+          ready_ps = now_ps();
+          wait_request(id, value);
+          expectations_checked++;
+          if (value == before_reset && request_ack_ps[id] < ready_ps) begin
+            if (request_ack_ps[id] < reset_begin_ps) untouched++;
+            else old_status++;
+          end else if (value == 0 && request_ack_ps[id] > ready_ps) begin
+            new_status++;
+          end else begin
+            fail($sformatf("read of %h with a core reset %0d cycles in returned %h (before the reset %h)",
+                           address, delay, value, before_reset));
+          end
+          wait_port_idle();
+        end
+        $display("core reset around a status read: %0d complete before the reset, %0d with the old status after it, %0d after the load",
+                 untouched, old_status, new_status);
       end
 
       // A core reset after the answer was seen, still on when the COMMIT completes: the port
@@ -1037,7 +1162,6 @@ module trig_tb;
         set_window(-100, 100, 20);
         id = push_request(1, A_COMMIT, 0);
         while (model.state != PORT_LOAD_LOW) @(reg_tick);
-        model.go_loose();
         @(core_tick);
         core_reset_pin(1'b0);
         wait_request(id, value);
@@ -1051,7 +1175,6 @@ module trig_tb;
           fail("a local read was taken while the core was in reset after a load");
         read_reg(A_STATUS, value);
         reg_cycles(14);
-        model.resync();
         blocks_of(-300, 1);
         blocks_of(0, 1);
         stim.expect_mark(0, 10);
@@ -1098,6 +1221,58 @@ module trig_tb;
       pulse_reg_reset(4);
       wait_request(id, value);
 
+      // A register reset during a commit, at every clk_reg edge of the load. The COMMIT is
+      // abandoned and, still held, is taken anew after the load of the reset values, which find
+      // no events. The input is idle until then, since the blocks of the cut load may be judged
+      // with a mix of old and reset values.
+      begin
+        int cut = 0, whole = 0;
+        for (int k = 0; k < int'(20.0 / ratio) + 6; k++) begin
+          int automatic_loads;
+          int unsigned status_before;
+          longint reset_ps;
+          drain();
+          set_mode(1, 0);
+          set_window(-100, 100, 20);
+          commit();
+          read_reg(A_STATUS, status_before);
+          set_window(-100 + k, 100, 20);
+          id = push_request(1, A_COMMIT, 0);
+          while (!model.load_in_progress()) @(reg_tick);
+          automatic_loads = model.automatic_loads;
+          reg_cycles(k);
+          @(reg_tick);
+          reg_reset_pin(1'b0);
+          while (!model.reg_in_reset) @(reg_tick);
+          reset_ps = now_ps();
+          reg_cycles(2);
+          reg_reset_pin(1'b1);
+          foreach (shadow_copy[i]) shadow_copy[i] = reset_value(i);
+          wait_request(id, value);
+          while (model.reg_in_reset) @(reg_tick);
+          wait_port_idle();
+          expectations_checked++;
+          if (request_ack_ps[id] < reset_ps) begin
+            whole++;
+          end else begin
+            cut++;
+            if (model.automatic_loads == automatic_loads)
+              fail($sformatf("COMMIT cut by a register reset was acknowledged before the load of the reset values (%0d)", k));
+          end
+          blocks_of(-300, 2);
+          stim.expect_none();
+          blocks_of(0, 1);
+          blocks_of(300, 1);
+          blocks_of(-300, 1);
+          drain();
+          read_reg(A_STATUS, value);
+          expectations_checked++;
+          if ((value >> 8) != (status_before >> 8))
+            fail($sformatf("events found on the reset values after a register reset during a commit (%0d)", k));
+        end
+        $display("register reset during a commit: %0d cut and taken anew, %0d complete before the reset", cut, whole);
+      end
+
       // an access in the first cycle after the register reset ends waits for the load
       for (int i = 0; i < 2; i++) begin
         // request sampled at the first edge out of reset, then at the one after
@@ -1133,7 +1308,7 @@ module trig_tb;
       int six_toggles[$]  = '{200, 0, 200, 0, 200, 0};
       int four_toggles[$] = '{200, 0, 200, 0};
       int ten_toggles[$]  = '{0, 200, 0, 200, 0, 200, 0, 200, 0, 200, 0, 0, 0, 0, 0, 0};
-      edge_budget = 12000;
+      edge_budget = 16000;
       set_window(-100, 100, 20);
       set_slope(-4096, 4095);
       set_width(0, 'hFFFFFF);
@@ -1175,6 +1350,32 @@ module trig_tb;
         expectations_checked++;
         // the first square alone drops 11, 12 and 12 events in its three blocks
         if (count_after - count_before < 35) fail($sformatf("overrun count grew by %0d only", count_after - count_before));
+      end
+
+      // Saturation at 65,535. A full-scale square of one-sample half period crosses the whole
+      // window at every sample, 32 events a block of which 28 are dropped.
+      begin
+        int blocks;
+        set_mode(3, 0);
+        commit();
+        read_reg(A_OVERRUN, count_before);
+        blocks = (65535 - count_before) / 28 - 1;
+        blocks_of(-512, 1);
+        stim.square(511, -512, 1, 16 * blocks);
+        blocks_of(-512, 1);
+        drain();
+        read_reg(A_OVERRUN, count_after);
+        expectations_checked++;
+        if (count_after != count_before + 28 * blocks)
+          fail($sformatf("%0d overrun blocks took OVERRUN_COUNT from %0d to %0d", blocks, count_before, count_after));
+        for (int pass = 0; pass < 2; pass++) begin
+          stim.square(511, -512, 1, 16 * (pass == 0 ? 2 : 40));
+          blocks_of(-512, 1);
+          drain();
+          read_reg(A_OVERRUN, count_after);
+          expectations_checked++;
+          if (count_after != 65535) fail($sformatf("OVERRUN_COUNT %0d past saturation", count_after));
+        end
       end
     endtask
 
@@ -1371,13 +1572,21 @@ module trig_tb;
       throughput_blocks = 0;
       marks_seen        = 0;
       expectations_checked = 0;
+      foreach (cell_blocks[i]) begin
+        cell_blocks[i]  = 0;
+        cell_marks[i]   = 0;
+        cell_held[i]    = 0;
+        cell_refused[i] = 0;
+        cell_latency[i] = -1;
+      end
       direct_inputs     = 0;
       in_tag            = -1;
       last_core_rise    = -1;
       last_reg_rise     = -1;
+      reset_begin_ps    = -1;
+      core_was_in_reset = 0;
       req_active        = 0;
       req_next_id       = 0;
-      ack_last          = 0;
       edge_budget       = 20000;
 
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
