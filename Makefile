@@ -183,8 +183,10 @@ image: check-level
 # Hand-off views of the signed-off level
 # Each Liberty model is written in an OpenROAD session of its own corner, because
 # with both corners loaded the fast model would take the slow clock-to-output. The
-# models are written without the SDC's driving cells, which write_timing_model
-# would otherwise count into every arc from the clock port.
+# models are written without the SDC's driving cells and loads: write_timing_model
+# would count a driver into every arc from the clock port, and the port load into
+# output tables that the chip indexes with its own load. The drivers' slews at the
+# pins are measured in a session of their own and kept.
 VIEWS_SPEF_DIR := $(WORK)/eco_signoff/parasitics
 VIEWS          := $(WORK)/views
 VIEWS_FILES    := $(addprefix $(LEVEL),.gds .lef .slow.lib .fast.lib .v .pg.v .slow.spef .fast.spef \
@@ -197,15 +199,22 @@ views: check-level
 	cp $(VIEWS_SPEF_DIR)/$(word 1,$(spef_$(LEVEL))).spef $(VIEWS)/$(LEVEL).slow.spef
 	cp $(VIEWS_SPEF_DIR)/$(word 2,$(spef_$(LEVEL))).spef $(VIEWS)/$(LEVEL).fast.spef
 	cp constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc flow/$(KIT)/$(LEVEL).pins $(VIEWS)
-	grep -v '^[[:space:]]*set_driving_cell' constraints/$(LEVEL).func.sdc > $(WORK)/views_model.sdc
+	grep -v -e '^[[:space:]]*set_driving_cell' -e '^[[:space:]]*set_load' constraints/$(LEVEL).func.sdc \
+	  > $(WORK)/views_model.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views \
 	  VIEWS_ODB=$(WORK)/eco.odb VIEWS_LEF=$(VIEWS)/$(LEVEL).lef \
 	  VIEWS_NETLIST=$(VIEWS)/$(LEVEL).v VIEWS_PG_NETLIST=$(VIEWS)/$(LEVEL).pg.v
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views_slews.tcl RUN_LOG_NAME_STEM=views_slews_slow CORNERS=slow \
+	  VIEWS_ODB=$(WORK)/eco.odb VIEWS_FULL_SDC=$(CURDIR)/constraints/$(LEVEL).func.sdc \
+	  VIEWS_SPEF=$(VIEWS)/$(LEVEL).slow.spef VIEWS_SLEWS=$(WORK)/views_slews.slow.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views_timing.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
-	  VIEWS_ODB=$(WORK)/eco.odb VIEWS_SDC=$(WORK)/views_model.sdc \
+	  VIEWS_ODB=$(WORK)/eco.odb VIEWS_SDC=$(WORK)/views_model.sdc VIEWS_SLEWS=$(WORK)/views_slews.slow.tcl \
 	  VIEWS_SPEF=$(VIEWS)/$(LEVEL).slow.spef VIEWS_LIB=$(VIEWS)/$(LEVEL).slow.lib
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views_slews.tcl RUN_LOG_NAME_STEM=views_slews_fast CORNERS=fast \
+	  VIEWS_ODB=$(WORK)/eco.odb VIEWS_FULL_SDC=$(CURDIR)/constraints/$(LEVEL).func.sdc \
+	  VIEWS_SPEF=$(VIEWS)/$(LEVEL).fast.spef VIEWS_SLEWS=$(WORK)/views_slews.fast.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views_timing.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast \
-	  VIEWS_ODB=$(WORK)/eco.odb VIEWS_SDC=$(WORK)/views_model.sdc \
+	  VIEWS_ODB=$(WORK)/eco.odb VIEWS_SDC=$(WORK)/views_model.sdc VIEWS_SLEWS=$(WORK)/views_slews.fast.tcl \
 	  VIEWS_SPEF=$(VIEWS)/$(LEVEL).fast.spef VIEWS_LIB=$(VIEWS)/$(LEVEL).fast.lib
 	@for file in $(VIEWS_FILES); do \
 	  test -s $(VIEWS)/$$file || { echo "$(VIEWS)/$$file is missing or empty"; exit 1; }; \

@@ -2,77 +2,263 @@
 Integration notes
 =================
 
-The trigger block is a hard macro with no macros inside. Each product places
-one instance per channel: four ``trig_asap7`` on the 20 GS/s ASIC and two
-``trig_ihp`` on the 3 GS/s ASIC.
+The trigger block is a hard macro with no macros inside, one instance per
+channel: four ``trig_asap7`` on the 20 GS/s acquisition ASIC and two
+``trig_ihp`` on the 3 GS/s one. Each instance sits between its channel's
+capture block, which abuts it on the west, and the memory controller, which is
+reached by a route leaving the east edge. The register port, clocks, resets and
+scan come in on the south edge.
 
-Abutment and pins
-=================
+The figures below come from run pass-3, the signed-off databases of both levels
+(``eco.odb``), unless a line says otherwise.
 
-Samples enter on the west edge and leave on the east edge in the same lane
-order, lane 0 at the south end, so the capture block abuts on the west and the
-route to the memory controller leaves straight east. The pin order files
-(``flow/asap7/trig_asap7.pins``, ``flow/ihp/trig_ihp.pins``) give each edge's
-pins from south to north (west and east) or from west to east (south). The
-register port, clocks, resets and scan pins are on the south edge.
+Outline and placement
+=====================
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - edge
-     - layer, ASAP7
-     - layer, IHP
-   * - samples in
-     - west
-     - M4
-     - Metal3
-   * - samples and mark out
-     - east
-     - M4
-     - Metal3
-   * - register port, clocks, resets, scan
-     - south
-     - M5
-     - Metal2
+   * - level
+     - die (um)
+     - core (um)
+     - cells
+   * - ``trig_asap7``
+     - 98.496 x 82.080
+     - 94.176 x 77.760
+     - 30,044
+   * - ``trig_ihp``
+     - 1,120.32 x 933.66
+     - 1,100.16 x 910.98
+     - 38,002
 
-Clocks and resets
+Instances are placed unrotated (R0). The lane order of both sample edges runs
+from south to north, so an instance mirrored about its horizontal axis (MX)
+reverses it, and needs its capture block and its east route mirrored too. A
+mirror about the vertical axis swaps the west and east edges and is not usable.
+The block has no ring and no halo requirement of its own: its outermost cells
+sit 2.16 um (ASAP7) and about 10 um (IHP) inside the die edge.
+
+Pins and abutment
 =================
 
-``clk_core`` and ``clk_reg`` are asynchronous to each other. The port budgets
-of the interface specification count from the mean clock arrival at the
-block's registers, so the chip balances its clock to the block's clock pin and
-takes the block's insertion delay from its timing views.
+Every pin is on the die edge. The pin order files (``trig_asap7.pins`` and
+``trig_ihp.pins`` among the views) list each edge's slots from south to north
+(west and east) or from west to east (south), one slot a line and ``-`` for an
+empty one. The slots are spread evenly along the core and each pin is moved to
+its nearest routing track, so the LEF gives the exact positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - slots, in order
+     - layer, ASAP7
+     - pitch, ASAP7
+     - layer, IHP
+     - pitch, IHP
+   * - west
+     - 15 empty, lanes 0 to 7, ``smp_in_valid``, 10 empty, lanes 8 to 15,
+       15 empty
+     - M4
+     - 0.432 um (0.384 at a track step)
+     - Metal3
+     - 5.04 um (4.62 at a track step)
+   * - east
+     - 15 empty, lanes 0 to 7, ``smp_out_valid``, ``trg_valid``,
+       ``trg_lane[3:0]``, ``trg_frac[4:0]``, lanes 8 to 15, 15 empty
+     - M4
+     - 0.432 um (0.384)
+     - Metal3
+     - 5.04 um (4.62)
+   * - south
+     - register port (75 pins) at the west end, ``rst_reg_n``, ``clk_reg``,
+       ``clk_core``, ``rst_core_n`` at the centre, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]`` at the east end
+     - M5
+     - 0.48 um
+     - Metal2
+     - 5.76 um (5.28 at a track step)
+
+Lane k of a sample bus is bits 10k to 10k+9, bit 10k at the south end of the
+lane, and lane 0 is the earliest sample of the block. The west and east edges
+put every lane bit at the same height, so the capture block presents its
+outputs on its east edge in exactly the west order of this block (lane 0 at the
+south, ``smp_in_valid`` between lanes 7 and 8), and the memory controller's
+route takes the east order. A capture block built to the same pin heights abuts
+with straight wires on M4 (Metal3). The ten empty west slots face the mark pins
+on the east edge.
+
+Clocks
+======
+
+``clk_core`` and ``clk_reg`` are asynchronous to each other. Each is a single
+pin at the south centre and drives its own tree inside the block. The port
+budgets count from the mean clock arrival at the block's registers, so the chip
+balances its clock to that point: it launches the samples and captures the
+outputs as if the block's registers were clocked at the clock pin plus the
+insertion below. The Liberty views carry the insertion in their arcs, so a chip
+that times them with propagated clocks sees it without further settings (section
+Hand-off views says how close they come to the flat figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, run pass-3)
+     - ASAP7 slow (SS)
+     - ASAP7 fast (FF)
+     - IHP slow
+     - IHP fast
+   * - ``clk_core`` insertion, mean at the registers
+     - 0.238 ns
+     - 0.148 ns
+     - 1.612 ns
+     - 0.707 ns
+   * - ``clk_reg`` insertion, mean at the registers
+     - 0.084 ns
+     - 0.054 ns
+     - 0.649 ns
+     - 0.277 ns
+   * - port registers, furthest from the ``clk_core`` mean
+     - 18.3 ps
+     -
+     - 0.094 ns
+     -
+
+The specification's bar for the port registers is 30 ps on ASAP7 and 0.3 ns on
+IHP. In ``shift`` mode both pins carry the shift clock (100 MHz on ASAP7, 25 MHz
+on IHP).
+
+Resets and alignment
+====================
 
 ``rst_core_n`` and ``rst_reg_n`` may be asserted and released asynchronously,
 but each must stay low for at least three cycles of its own clock with the clock
-running, because the block's flops have synchronous resets. Channels that must
-accept their first block at the same edge release ``rst_core_n`` synchronously
-to ``clk_core`` and hold ``smp_in_valid`` low until the third ``clk_core`` edge
-after the release.
+running, because the block's flops have synchronous resets behind a two-flop
+synchronizer. After the release of ``rst_core_n`` the block accepts its first
+block at the third ``clk_core`` edge. Channels that must mark the same edge
+(for example the four channels of one acquisition) release ``rst_core_n``
+synchronously to ``clk_core``, at the same edge in every instance, and hold
+``smp_in_valid`` low until the third ``clk_core`` edge after the release. Their
+marks then leave on the same edge, 15 cycles after the samples they belong to.
+The block's register port treats the end of a core reset as a commit of its
+settings, and answers no core-domain access until that load is complete (the
+interface specification, section Requests that meet).
 
 Scan
 ====
 
-``scan_en`` high shifts eight chains, ``scan_in[k]`` to ``scan_out[k]``: chains 0
-to 6 on ``clk_core`` and chain 7 on ``clk_reg``. ``scan_en`` also opens every
-clock gate. It must be low in functional operation.
+``scan_en`` high shifts eight chains, ``scan_in[k]`` to ``scan_out[k]``, and opens
+every clock gate. It must be low in functional operation, where the scan ports
+are timed with the sample interface's budgets (chains 0 to 6) and the register
+port's (chain 7). The chains are stitched by location after placement, one
+clock group after another in each horizontal stripe of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 4
+     - ``clk_core``
+     - 699 each
+     - inverted on ASAP7, not on IHP
+   * - 1, 3, 5, 6
+     - ``clk_core``
+     - 698 each
+     - not inverted
+   * - 7
+     - ``clk_reg``
+     - 180
+     - not inverted
+
+The ASAP7 scan flop has an inverting output only, so a chain with an odd number
+of inversions gives the complement. Each flop's position and parity are in the
+chain list that the flow writes (``scan_chains.txt``). In ``shift`` mode the scan
+ports have 30% of the shift period as input and output delay on each side.
 
 Power
 =====
 
-The block's supply pins are its top straps: M7 on ASAP7, under the chip's M8 and
-M9, and TopMetal1 on IHP, under the chip's TopMetal2, which the block leaves
-empty. The static IR-drop limit of 3% per rail is this block's share. The chip
-feeds the pins where its own straps cross them.
+The supply pins are the block's top straps, all running north to south over the
+full core height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - straps
+     - width
+     - pitch, one net
+   * - ``trig_asap7``
+     - M7
+     - 9 ``VDD``, 9 ``VSS``
+     - 0.544 um
+     - 10.8 um
+   * - ``trig_ihp``
+     - TopMetal1
+     - 15 ``VDD``, 15 ``VSS``
+     - 4.0 um
+     - 75.6 um
+
+The block leaves M8 and M9 (ASAP7) and TopMetal2 (IHP) free for the chip's own
+grid. The static drop was analysed with the supply fed only where the chip's
+straps cross the block's pins: horizontal M8 straps every 16 um for each net on
+ASAP7 and TopMetal2 straps every 151.2 um for each net on IHP, VDD and VSS in
+turn, the first VDD strap a quarter pitch above the die's south edge. A chip
+with a coarser strap pitch must repeat the analysis. The limit of 3% per rail
+is this block's share of the chip's drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, run pass-3, workload run)
+     - ``trig_asap7``
+     - ``trig_ihp``
+   * - power of one instance
+     - 26.9 mW
+     - 100.9 mW
+   * - of which clock
+     - 11.3 mW
+     - 45.0 mW
+   * - instances on the product
+     - 4
+     - 2
+   * - power of the instances together
+     - 107.6 mW
+     - 201.9 mW
+   * - static drop, worst rail
+     - 1.15% (8.0 mV)
+     - 0.131% (1.6 mV)
+
+Power is sign-off's figure at its default (typical) corner, with the activity
+of the bench's ``workload`` run: a valid block every cycle at the specification's
+clock, every trigger mode committed in turn. It is the figure for one channel
+in sustained acquisition.
+
+Port timing
+===========
+
+The tables give the worst slack at each port, or at each lane of a sample bus,
+with the budget it was timed against. Setup is timed in ``func`` at the slow
+corner, hold at the fast corner, both with sign-off's extraction of the
+signed-off layout, uncertainty and 5% derates, and the scan ports also in
+``shift``. The tables are written by ``make port-table``.
+
+.. include:: port_slack_trig_asap7.rst
+
+.. include:: port_slack_trig_ihp.rst
 
 Hand-off views
 ==============
 
 The views of a level are written from its signed-off database, ``eco.odb`` and
 ``eco.gds``, by ``make views LEVEL=trig_asap7`` or ``make views
-LEVEL=trig_ihp`` into ``build/LEVEL/views``. The block's cell is ``trig_top``
-in every view. The target fails if any of the files below is missing or empty.
+LEVEL=trig_ihp`` into ``build/LEVEL/views``. ``make signoff`` writes them for
+both levels after their sign-off. The block's cell is ``trig_top`` in every
+view. The target fails if any of the files below is missing or empty.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +293,55 @@ takes the slow and fast RC as their capacitance times 1.12 and 0.88.
 Each timing model is written in an OpenROAD session with only its own corner's
 libraries loaded. With both corners in one session, the fast model would carry
 the slow clock-to-output delays and hide hold misses at the top. The models
-include the block's clock tree, which is propagated, but not the driving cells
-of the SDC files, because the model generator would add a driver's delay to
-every arc from the clock port. The chip times its own drivers into the block's
-pins.
+include the block's clock tree, which is propagated. They leave out the driving
+cells and loads of the SDC files, because the model generator would add a
+driver's delay to every arc from the clock port and count the port load into
+the output tables. The slew that each driver gives at its pin is measured first
+and kept, so the arcs hold the specification's input slews, and the output
+tables are indexed by the chip's own load. The chip times its own drivers into
+the block's pins.
+
+The models carry each corner's delays without on-chip variation, and each arc
+holds one table, written from the late path. ``make views-check`` times a
+wrapper around the model (one instance, ports straight through, the
+specification's drivers and loads, budgets moved by the insertion) and compares
+every port with a flat run of the netlist and sign-off's parasitics timed the
+same way, without derates. It also holds the LEF to the pin order files, the
+edge layers above, the routing limits and the die of the GDS.
+
+.. list-table:: Views check on the signed-off databases of run pass-3 (wrapper minus flat, worst port)
+   :header-rows: 1
+
+   * - check
+     - ``trig_asap7``
+     - ``trig_ihp``
+   * - setup, inputs
+     - +2.2 to +4.5 ps
+     - +0.013 to +0.018 ns
+   * - setup, outputs
+     - -1.7 to -0.5 ps
+     - -0.018 to -0.013 ns
+   * - hold, inputs
+     - -1.8 to -0.7 ps
+     - -0.016 to -0.010 ns
+   * - hold, outputs
+     - +6.2 to +13.1 ps
+     - +0.010 to +0.016 ns
+   * - LEF against the pin plan, layers and die
+     - pass
+     - pass
+
+The small shifts come from the clock pin's driver, which sees the model's pin
+capacitance instead of the block's clock net. The larger one, hold at the
+outputs, is the single late table: through the model a hold path at an output
+reads up to 13.1 ps (ASAP7) or 0.016 ns (IHP) better than it is.
+
+The per-port tables above are sign-off's view, with the block's 5% derates and
+budgets counted from a register clock pin whose arrival is derated too. Against
+them, a wrapper on the models reads hold up to 21.4 ps (ASAP7) and 0.073 ns
+(IHP) better at the inputs and up to 13.8 ps and 0.047 ns better at the
+outputs, and setup up to 43.7 ps and 0.233 ns better at the inputs. A chip that
+applies its own derates to the block's instance does not recover the block's
+internal share. It should time hold at the block's ports flat, with the netlist
+and SPEF of the views, or keep 22 ps (ASAP7) and 0.08 ns (IHP) of extra hold
+margin at those ports.

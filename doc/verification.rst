@@ -8,9 +8,10 @@ model (``tb/trig_model.sv``). The model was written from the specification and
 the interface alone. It processes each valid block sample by sample, keeps the
 window bits, open event, holdoff and counts as plain variables, and delays each
 block's outputs by 15 cycles. It also models the register side and the two-flop
-crossings edge by edge, so it knows the block at which each load takes effect.
-The two clocks' edges never coincide in the bench: ``clk_reg`` is offset by
-0.173 ns.
+crossings edge by edge, so it knows the block at which each load takes effect
+and the cycle of every ``reg_ack``. It follows the handshakes through resets of
+either domain at any phase, so no part of any run is left unchecked. The two
+clocks' edges never coincide in the bench: ``clk_reg`` is offset by 0.173 ns.
 
 Runs
 ====
@@ -24,8 +25,9 @@ Runs
      - valid input every cycle, modes 1 to 7 then 0 committed in turn during
        traffic; prints the throughput and the window used for power
    * - ``modes``
-     - each mode with and without the slope rule, slope bounds met exactly,
-       width limits met exactly at both ends, holdoff 0, 1 and 5
+     - each mode with and without the slope rule, each with ``HOLDOFF`` 0 and
+       6, slope bounds met exactly, width limits met exactly at both ends,
+       holdoff 0, 1 and 5 against ``MARK_COUNT``
    * - ``gaps``
      - an invalid cycle between blocks with an event at lane 0 (f = 23), exits
        at lanes 15 and 0 across gaps, age counted in valid blocks only
@@ -33,21 +35,24 @@ Runs
      - the far-band jump (entry f = 9, exit f = 5), one-sample full-window
        steps, full-scale square waves in the pulse-width and transition modes
    * - ``long``
-     - a pulse longer than 16,384 valid blocks against a short maximum (no
-       mark) and against a long minimum equal to its width (mark)
+     - pulses longer than the 14-bit block count, and pulses at the age limit
+       of 32,767 blocks (see Age and overrun saturation)
    * - ``commit``
      - commits of thresholds, limits and mode with events in flight, a commit
        that moves the window onto a steady signal, a commit with the input idle
    * - ``core_reset``
      - a core reset in mid-traffic after a commit, accesses in the first cycle
        after it, a short reset between two ``clk_reg`` edges, the first
-       accepted block, a core reset during a commit at eight phases
+       accepted block, a core reset at every phase of a commit and of a status
+       read (see Resets during transfers)
    * - ``reg_reset``
-     - a register reset in mid-traffic and in mid-transfer, an access at the
-       first edge out of reset, a register reset while the core is in reset
+     - a register reset in mid-traffic and in mid-transfer, at every
+       ``clk_reg`` edge of a commit, an access at the first edge out of reset,
+       a register reset while the core is in reset
    * - ``overrun``
      - six transitions then an exit in the next block (no mark), against a
-       four-transition control (mark)
+       four-transition control (mark), dense overruns in every mode, and
+       ``OVERRUN_COUNT`` taken to saturation
    * - ``registers``
      - reset values, ``ID``, unused addresses, back-to-back requests, every
        ``EVENT_INDEX``, status reads on a running core
@@ -57,33 +62,343 @@ Runs
 Every run prints ``FIGURE latency_cycles``, measured from the data (15 in every
 run), and the workload prints ``FIGURE samples_per_cycle`` (16).
 
+Latency in every trigger mode
+=============================
+
+The latency is measured from the data. Each block leaving the output is
+matched by its samples with the block captured, and a run fails if the latency
+differs between blocks. The model delays every block by 15 cycles, so any other
+latency fails too. A mark is checked against the model in the cycle in which
+the model expects it, so a mark that leaves with another block fails the run
+even when the samples are on time. At the end of each run the
+bench prints one line for each combination of mode, slope rule and holdoff
+(zero or not) that the run used, with the valid blocks, the marks, the blocks
+whose candidate holdoff dropped, the blocks whose candidate the slope rule
+refused, and the latency of the marked blocks. That latency was 15 in every
+combination that marked.
+
+The table gives the marks of each combination, run by run, on the ASAP7
+clocks. Mode 0 gives no candidate, so its cells check that no mark appears.
+Every cell of modes 1 to 7 has marks in ``modes`` and in most of the other runs
+listed. A run listed with no marks used the combination without a candidate
+getting through. In ``modes`` each cell of modes 1 to 7 with holdoff also has
+candidates dropped by the holdoff (1 to 40 blocks), and each cell with the
+slope rule has candidates refused by it (3 to 45 blocks).
+
+.. list-table:: Marks by mode, slope rule and holdoff (ASAP7 clocks)
+   :header-rows: 1
+   :widths: 7 20 7 33 33
+
+   * - ``MODE``
+     - name
+     - ``SLOPE``
+     - runs (marks), ``HOLDOFF`` 0
+     - runs (marks), ``HOLDOFF`` above 0
+   * - 0
+     - off
+     - 0
+     - ``core_reset`` (0), ``modes`` (0), ``random`` seed 1 (0), ``random`` seed 2 (0), ``reg_reset`` (0)
+     - ``modes`` (0)
+   * - 0
+     - off
+     - 1
+     - ``modes`` (0), ``random`` seed 2 (0)
+     - ``modes`` (0), ``workload`` (0)
+   * - 1
+     - edge, entry
+     - 0
+     - ``commit`` (1), ``core_reset`` (275), ``gaps`` (2), ``jumps`` (2), ``modes`` (20), ``overrun`` (9), ``random`` seed 1 (42), ``workload`` (199)
+     - ``modes`` (6), ``random`` seed 2 (18)
+   * - 1
+     - edge, entry
+     - 1
+     - ``modes`` (12), ``random`` seed 1 (60), ``random`` seed 2 (160)
+     - ``modes`` (6), ``random`` seed 1 (14)
+   * - 2
+     - edge, exit
+     - 0
+     - ``core_reset`` (41), ``gaps`` (2), ``jumps`` (2), ``modes`` (19), ``overrun`` (9), ``random`` seed 1 (134), ``random`` seed 2 (110)
+     - ``modes`` (6), ``random`` seed 1 (48)
+   * - 2
+     - edge, exit
+     - 1
+     - ``modes`` (27), ``random`` seed 1 (63)
+     - ``modes`` (5), ``workload`` (138)
+   * - 3
+     - edge, either
+     - 0
+     - ``commit`` (0), ``core_reset`` (436), ``modes`` (43), ``overrun`` (2368), ``reg_reset`` (2), ``registers`` (2107), ``workload`` (230)
+     - ``modes`` (16), ``random`` seed 1 (38), ``reg_reset`` (50), ``workload`` (134)
+   * - 3
+     - edge, either
+     - 1
+     - ``gaps`` (15), ``modes`` (84)
+     - ``modes`` (6)
+   * - 4
+     - pulse width, inside
+     - 0
+     - ``commit`` (361), ``gaps`` (13), ``jumps`` (50), ``long`` (2), ``modes`` (20), ``overrun`` (12)
+     - ``modes`` (6), ``workload`` (50)
+   * - 4
+     - pulse width, inside
+     - 1
+     - ``modes`` (10), ``random`` seed 2 (4)
+     - ``modes`` (5)
+   * - 5
+     - pulse width, outside
+     - 0
+     - ``gaps`` (23), ``modes`` (19), ``overrun`` (9), ``random`` seed 2 (15)
+     - ``modes`` (5)
+   * - 5
+     - pulse width, outside
+     - 1
+     - ``jumps`` (49), ``modes`` (11), ``workload`` (206)
+     - ``modes`` (5)
+   * - 6
+     - transition time, rising
+     - 0
+     - ``gaps`` (5), ``jumps`` (43), ``modes`` (9), ``overrun`` (5), ``random`` seed 1 (1)
+     - ``modes`` (5), ``workload`` (28)
+   * - 6
+     - transition time, rising
+     - 1
+     - ``modes`` (6)
+     - ``modes`` (5), ``random`` seed 1 (3)
+   * - 7
+     - transition time, falling
+     - 0
+     - ``gaps`` (5), ``jumps`` (1), ``modes`` (6), ``overrun`` (5), ``random`` seed 2 (0)
+     - ``modes`` (3), ``workload`` (27)
+   * - 7
+     - transition time, falling
+     - 1
+     - ``jumps`` (43), ``modes`` (3), ``random`` seed 1 (0)
+     - ``modes`` (2)
+
+A deliberate fault in a copy of the repository shows that a change of one
+mode's latency is caught. The patch ``tests/cases/mark_delay.patch`` passes the
+mark of mode 6 through one extra register before stage 14, so that the marks of
+that mode alone leave one cycle late. With it, ``signoff run
+signoff/trig_asap7.toml --only lock,design,bench`` fails the six runs that mark
+in mode 6 and passes the six that do not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - first failing line
+   * - ``workload``
+     - ``BENCH FAIL t=3350000 core_edge=4186 reg_edge=335: trg_valid 0,
+       expected 1 (expected lane 15 fraction 16)``
+   * - ``modes``
+     - ``BENCH FAIL t=2651000 core_edge=3313 reg_edge=265: trg_valid 0,
+       expected 1 (expected lane 0 fraction 0)``
+   * - ``gaps``
+     - ``BENCH FAIL t=1928000 core_edge=2409 reg_edge=193: trg_valid 0,
+       expected 1 (expected lane 9 fraction 0)``, then the assertion of
+       ``output_stage`` that a mark has a valid block
+   * - ``jumps``
+     - ``BENCH FAIL t=1429000 core_edge=1785 reg_edge=143: trg_valid 0,
+       expected 1 (expected lane 3 fraction 19)``, then the same assertion
+   * - ``overrun``
+     - ``BENCH FAIL t=2390000 core_edge=2986 reg_edge=239: trg_valid 0,
+       expected 1 (expected lane 2 fraction 21)``
+   * - ``random`` seed 1
+     - ``BENCH FAIL t=1944000 core_edge=2429 reg_edge=195: trg_valid 0,
+       expected 1 (expected lane 8 fraction 0)``
+
+Age and overrun saturation
+==========================
+
+The ``long`` run sends five pulses inside the window in mode 4, each with its
+entry at lane 5 (f = 23) and its exit at lane 9 (f = 10) of a later block, so
+that the interval is 512 times the age plus 115. Invalid cycles inside the
+pulses do not count. ``MARK_COUNT`` is read after each pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - age (valid blocks)
+     - ``WIDTH_MIN``
+     - ``WIDTH_MAX``
+     - expected
+   * - 16,484
+     - 0
+     - 102,400
+     - no mark
+   * - 16,484
+     - 8,439,923
+     - 8,439,923
+     - mark at lane 9, f = 10
+   * - 32,766
+     - 16,776,307
+     - 16,776,307
+     - mark at lane 9, f = 10
+   * - 32,767
+     - 0
+     - 16,777,215
+     - no mark, the age is saturated
+   * - 33,067
+     - 0
+     - 16,777,215
+     - no mark, the age stays saturated
+
+The third pulse is the longest interval that can be measured. The last two
+would fit ``WIDTH_MAX`` if the age were not saturated, and the last would mark
+if the counter wrapped instead. Copies of the RTL with the age counter wrapping
+and with the saturation test removed each fail ``long`` at the closing block
+of the pulse concerned.
+
+The ``overrun`` run ends with a full-scale square wave of one-sample half
+period, which crosses the whole window at every sample and so gives 32 events
+in each block, 28 of them dropped. After enough blocks to bring
+``OVERRUN_COUNT`` to less than 56 below 65,535, the count read back must equal
+its value before plus 28 for each block. Two more overrun blocks take it to
+saturation, and it must then read 65,535, and again after 40 more. Every read
+is also compared exactly with the model at the snapshot edge. A copy of the RTL
+whose count wraps instead fails ``overrun`` at the first read past saturation.
+
+Resets during transfers
+=======================
+
+The interface specification states the outcome of a core reset during a load
+or a status read, and of a register reset during any transfer (section Requests
+that meet), and gives the timing of each crossing (section Crossing timing).
+The model follows these rules edge by edge, and the runs below compare
+``reg_ack`` and ``reg_rdata`` with it in every ``clk_reg`` cycle. Each case
+also checks the stated outcome directly, and the bench counts the outcomes it
+met.
+
+A core reset of five cycles is placed at every phase of a commit, from one
+that has already acted when the ``COMMIT`` arrives to one after its
+acknowledge, every third core cycle on the ASAP7 clocks and every core cycle on
+the IHP clocks. If the register side has not seen the load answer when the
+reset begins, the ``COMMIT`` must be acknowledged after the core leaves reset.
+If it has, another load must follow. Either way the next blocks must mark as
+the shadow values require, in mode 1 or 2 and with a lower threshold that
+differs from case to case. ``STATUS`` read on the idle core must show the reset
+state.
+
+A core reset is also placed at every second core cycle (ASAP7) or every core
+cycle (IHP) of a status read of each of the four core-domain registers, from
+before its acceptance to after its acknowledge. The read must return either the
+value it had before the reset, acknowledged before the core was ready again, or
+the value of the idle core after the reset (0 for all four), acknowledged after
+the core became ready.
+
+A register reset is placed at every ``clk_reg`` edge of a commit and at a few
+edges after it. The ``COMMIT`` is abandoned, and the bench holds it, so it must
+be acknowledged only after the automatic load of the reset values. The blocks
+that follow must find no events. The input is idle from the cut load until
+then, because the specification lets that load judge its blocks with a mix of
+old values and reset values.
+
+.. list-table:: Outcomes met (ASAP7 clocks, IHP clocks)
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - case
+     - outcome
+     - cases
+   * - core reset during a commit
+     - answer not yet seen, answered after the reset
+     - 12, 24
+   * -
+     - answer still on its way to the register side, so that the core's load
+       after the reset completes unanswered
+     - 4, 0
+   * -
+     - answer seen, another load by the register port
+     - 17, 15
+   * -
+     - ``COMMIT`` acknowledged before the reset
+     - 4, 16
+   * - core reset around a status read
+     - read complete before the reset
+     - 3, 12
+   * -
+     - old value, acknowledged after the reset began
+     - 18, 11
+   * -
+     - value of the idle core, after the load that follows the reset
+     - 17, 9
+   * - register reset during a commit
+     - abandoned and taken anew after the load of the reset values
+     - 4, 7
+   * -
+     - ``COMMIT`` acknowledged before the reset
+     - 4, 4
+
+Two of these outcomes depend on the phase of the reset against the crossing.
+A read whose answer reaches the register side before the side sees the core not
+ready completes with the status copied before the reset, even while the core is
+in reset. When the load answer is still in the register side's synchronizer at
+a core reset, the request falls unanswered, and the core's load after the reset
+on the old request makes it ready. The interface states both (sections Crossing
+timing and Requests that meet), and the model does the same.
+
 Results
 =======
 
-Run with ``signoff run --only lock,design,bench,coverage`` and ``--only
-mutants`` on commit f1f56a7:
+Run on the frozen RTL (unchanged since commit f1f56a7) with the bench described
+here:
 
-* all 12 runs pass on both levels, in 2.3 s (ASAP7 clocks) and 1.3 s (IHP) of
-  simulation;
-* coverage: 100% of lines and 99.35% of branches;
-* mutants: 28 of 30 drawn over all modules and 20 of 20 in control logic.
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ASAP7 clocks
+     - IHP clocks
+   * - runs passed
+     - 12 of 12
+     - 12 of 12
+   * - RTL simulation of all runs
+     - 5.35 s (2.22 s before the runs above were extended)
+     - 3.94 s (1.51 s before)
+   * - longest run
+     - ``long``, 133,754 core cycles, 3.2 s
+     - ``long``, 132,403 core cycles, 2.7 s
+   * - coverage
+     - 100% of lines, 100% of branches
+     -
+   * - mutants
+     - 28 of 30 drawn over all modules, 20 of 20 in control logic
+     -
+
+The commands were ``signoff run signoff/trig_asap7.toml --only
+lock,design,bench,coverage``, ``signoff run signoff/trig_ihp.toml --only
+lock,design,bench`` and ``signoff run signoff/trig_asap7.toml --only mutants``.
+The branch of the age counter's saturation in ``pair_select``, the only one
+not reached before, is now reached by ``long``.
 
 Weaknesses
 ==========
 
 These are known and listed here rather than hidden:
 
-* Two mutants survive. The reset value of ``s8_count`` in ``trig_front`` is
-  never observed, because every reader qualifies the count by the block's valid
-  bit. The inverted condition on ``status_select`` in ``register_port`` changes
-  nothing that a requester following the protocol can see, because the address
-  is held for the whole transfer.
-* Age saturation at 32,767 blocks (the only branch not reached) and the
-  saturation of ``OVERRUN_COUNT`` at 65,535 are too long to simulate.
-* A core reset during a load or a status read, and a register reset during a
-  load, have no cycle-exact check: the bench checks that the transfer ends
-  within a bound, that ``STATUS`` is right on an idle input, and that the core
-  then runs on the shadow values.
+* Two mutants survive, and the next two items show that both are equivalent.
+* The reset value of ``s8_count`` in ``trig_front`` changes no output in any
+  cycle. The count is read in two places. The event file's write ports take
+  ``s8_valid & (s8_count > port)``, and stage 9 copies the count into
+  ``s9_count``, which the pairing and the event file's pointer check read only
+  as ``s9_valid & (s9_count > slot)``. ``s8_valid`` is reset in the same
+  process, so it is 0 in every cycle in which ``s8_count`` holds its reset
+  value, and ``s9_valid`` is 0 in the one cycle in which ``s9_count`` holds it.
+* The inverted condition on ``status_select`` in ``register_port`` loads the
+  select at every ``clk_reg`` edge but the accepting one. The word returned
+  with ``reg_ack`` is then chosen by the address at the edge before the
+  acknowledge instead of the accepting edge. A requester holds ``reg_addr``
+  from its request to ``reg_ack`` (interface specification, section
+  Transfers), so both edges see the same address and the mutant is equivalent
+  for every requester that follows the protocol. The interface does not state
+  what a requester that changes the address in mid-transfer reads, so no run
+  does that.
+* During a register reset in the middle of a commit the input is idle, so the
+  mix of old values and reset values that the cut load may leave is never
+  observed. Only its bound, the load that follows the reset, is checked.
+* ``long`` now takes about three fifths of the bench's simulation time, which
+  the gate-level runs repeat.
 
 Four-state check
 ================
@@ -100,7 +415,7 @@ nets that Icarus leaves undriven.
 Own checks of the layout
 ========================
 
-Four scripts judge what sign-off does not measure in the layout, and
+Six scripts judge what sign-off does not measure in the layout and the views, and
 ``scripts/check_floorplan.py`` judges the placement. Each was run through its
 make target once on a good database and once on a copy spoiled in one respect,
 with ``BUILD_DIR``, ``FINAL_ODB``, ``OWN_WORK``, ``IR_DIR`` and ``signoff_odb``
@@ -156,6 +471,35 @@ of the run that followed pass-1.
        (1009.85, 351.54), 0.44 um wide, 1.3790 of 0.4400 mA']``
      - pass-1 ``eco.odb``: ``CURRENT DENSITY PASS: 2 nets within the
        technology LEF's limits``, worst 31.3% of the limit (Metal1)
+   * - ``port_table.tcl`` (``make port-table``)
+     - worst setup (slow corner) and hold (fast corner) slack at every port in
+       ``func`` and, for the scan ports, ``shift``, with sign-off's
+       parasitics, one corner a session. Every port must be timed or listed
+       with its reason, no slack may be negative, and none may be worse than
+       sign-off's worst
+     - pass-3 ``trig_ihp`` ``eco.odb`` with its slow SPEF cut to half its
+       length: ``PORT TABLE FAIL: slow_1p08V_125C.spef not read: STA-1670``
+     - pass-3 ``eco.odb`` of both levels: the tables of the integration notes,
+       section Port timing
+   * - ``check_views.py`` (``make views-check``), abstract
+     - the LEF's signal pins on their planned edge, layer and order, supply
+       pins on the top supply layer only, nothing above it, the die of the DEF
+       and GDS
+     - the pass-3 ``trig_ihp`` LEF with the shapes of ``smp_in_data[3]`` and
+       ``[4]`` swapped: ``west edge: pins out of the planned order, first at
+       smp_in_data[4]``, ``VIEWS ABSTRACT FAIL: trig_ihp, 1 misses``
+     - pass-3 views of both levels: ``VIEWS ABSTRACT PASS``, 428 signal pins
+   * - ``check_views.tcl`` and ``check_views.py`` (``make views-check``),
+       timing
+     - a wrapper around the Liberty models against a flat run without
+       derates, port by port, within 5% of the clock's insertion and 1 ps
+       (hold at an output: the spread of the model's clock tree paths)
+     - the pass-3 ``trig_asap7`` slow model with the setup arc of
+       ``smp_in_data[21]`` 60 ps larger: ``smp_in_data[21]: setup slack 245.5
+       through the model, 296.6 flat, tolerance 12.9``, ``VIEWS TIMING FAIL:
+       trig_asap7, 1 ports off the flat slack beyond tolerance``
+     - pass-3 views: ``VIEWS TIMING PASS``, within 13.1 ps (ASAP7) and
+       0.018 ns (IHP)
    * - ``check_floorplan.py`` (``make check-floorplan``)
      - die and core aspect 1.2 within 1%, utilization 58% within 3 points,
        flow settings, layers, pin sides and order, scan flops, SLVT share

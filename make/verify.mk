@@ -34,12 +34,17 @@ ci:
 
 signoff: signoff-trig_asap7 signoff-trig_ihp
 
-# Each level signs off its timing ECO's database. The project's own checks and
-# the hand-off views follow whatever the verdict.
+# Each level signs off its timing ECO's database. The project's own checks, the
+# hand-off views, their check and the port table follow whatever the verdict.
+COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
+
 signoff-trig_asap7 signoff-trig_ihp: signoff-%:
 	$(MAKE) --no-print-directory eco LEVEL=$*
 	@status=0; \
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$* || status=1; \
 	$(MAKE) --no-print-directory own-checks LEVEL=$* || status=1; \
 	$(MAKE) --no-print-directory views LEVEL=$* || status=1; \
+	$(MAKE) --no-print-directory port-table LEVEL=$* PORT_TABLE_DOC=build/$*/port_slack.rst \
+	  PORT_TABLE_RUN="make signoff, commit $(COMMIT)" || status=1; \
+	$(MAKE) --no-print-directory views-check LEVEL=$* || status=1; \
 	exit $$status

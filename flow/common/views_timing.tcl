@@ -20,4 +20,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
+# The SDC's drivers are left out, but their slews are kept: the block's first
+# clock buffers are slower behind a real edge than behind an ideal one.
+source $::env(VIEWS_SLEWS)
+
 write_timing_model -scene $corner -library_name $::env(DESIGN_NICKNAME)_$corner $::env(VIEWS_LIB)

@@ -81,8 +81,13 @@ so that own check has nothing to judge there.
     make place LEVEL=trig_asap7      # synthesis, floorplan and placement
     make early LEVEL=trig_asap7      # sign-off of constraints and taps on the placed level
     make views LEVEL=trig_asap7      # hand-off views of the signed-off level, build/LEVEL/views
+    make views-check LEVEL=trig_asap7
+                                     # the views timed in a wrapper against the flat netlist; the LEF
+    make port-table LEVEL=trig_asap7 PORT_TABLE_RUN="..."
+                                     # worst slack at every port, doc/port_slack_LEVEL.rst
     make -j2 signoff NUM_CORES=7 SIGNOFF_CORES=7
-                                     # both levels from synthesis to sign-off, own checks and views (hours)
+                                     # both levels from synthesis to sign-off, own checks, views,
+                                     # their check and the port tables (hours)
     make ci                          # the test command: everything CI runs
 
 `make ci` is the project's test command; `.ci/run` installs what it needs and
@@ -106,6 +111,6 @@ KLayout, and the ASAP7 and IHP SG13G2 kits as installed with the flow.
 | `constraints/` | SDC for each kit and mode, and the flow's SDC |
 | `flow/` | flow settings for each kit and the Tcl hooks: core size, pins, regions, grid, scan flops |
 | `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | floorplan check, four-state check, CI steps |
-| `doc/` | specification, interface, physical plan, design review |
+| `scripts/` | floorplan check, four-state check, scan shift, port timing and port tables, views check, CI steps |
+| `doc/` | specification, interface, physical plan, design review, verification, integration notes and their port tables |
 | `runs/` | the run table and a record of each run that decided something |
