@@ -96,7 +96,7 @@ to come.
      - serious, not adopted
      - The 3% is the figure that the requirements give this partition. The
        analysis feeds the grid only where the chip's straps cross the block's
-       pins, at the pitch stated in the physical plan.
+       pins, at the pitch stated in the integration notes, section Power.
      - ``signoff ir`` with power sources at that pitch, both levels, run
        pass-3: 0.131% on IHP and 1.15% on ASAP7 (signed-off databases)
    * - R11
@@ -107,7 +107,11 @@ to come.
        The remaining risk is port-register skew, held to 30 ps.
      - ``signoff clocks`` and ``scripts/port_timing.tcl``, run pass-3: port
        registers within 18.3 ps of the mean on ASAP7 and 0.094 ns on IHP; worst
-       port setup slack 214 ps on ASAP7 and 1.452 ns on IHP
+       port setup slack 214 ps on ASAP7 and 1.452 ns on IHP. The per-port
+       table of the integration notes (section Port timing, sign-off's
+       parasitics): worst setup at a sample, mark or register port 226.1 ps
+       (``smp_out_valid``) and 1.393 ns (``smp_out_data[16]``), worst hold
+       7.2 ps (``smp_in_data[108]``) and 0.026 ns (``smp_in_data[7]``)
    * - R12
      - The event file read loop with a binary pointer was 5.3 to 5.9 ns on IHP.
      - near miss

@@ -478,5 +478,5 @@ edge, release ``rst_core_n`` synchronously to ``clk_core`` and hold
 ``smp_in_valid`` low until the third ``clk_core`` edge after the release, the
 first edge at which a block is accepted.
 
-Supply straps and the feed pitch for the power analysis are given in
-*Ongole-TRIG physical plan*.
+Supply straps and the feed pitch for the power analysis are given in the
+integration notes, section Power.
