@@ -259,6 +259,15 @@ saturation, and it must then read 65,535, and again after 40 more. Every read
 is also compared exactly with the model at the snapshot edge. A copy of the RTL
 whose count wraps instead fails ``overrun`` at the first read past saturation.
 
+``long`` ends by filling the event file twice with overrun blocks, at block
+counts 0x1555 and 0x2AAA, and reading every entry back through
+``EVENT_INDEX`` and ``EVENT_ENTRY``, so that every bit of every entry's block
+stamp is read at both values. It was added because the IHP draw of mutants
+kept a survivor that the runs did not reach: bit 12 of entry 13's stamp stuck
+at 0 (``u_event_file.g_entry[13].stored[24]``). With the sweep that mutant
+fails ``long`` (``reg_rdata 8055b1af for address 00000014, expected
+8155b1af``).
+
 Resets during transfers
 =======================
 
@@ -354,21 +363,25 @@ here:
      - 12 of 12
      - 12 of 12
    * - RTL simulation of all runs
-     - 5.35 s (2.22 s before the runs above were extended)
-     - 3.94 s (1.51 s before)
+     - 6.2 s (2.22 s before the runs above were extended)
+     - 3.94 s before the stamp sweep (1.51 s before that)
    * - longest run
-     - ``long``, 133,754 core cycles, 3.2 s
-     - ``long``, 132,403 core cycles, 2.7 s
+     - ``long``, 4.0 s
+     - ``long``, 132,403 core cycles, 2.7 s before the stamp sweep
    * - coverage
      - 100% of lines, 100% of branches
-     -
+     - 100% of lines, 100% of branches (release-1.0)
    * - mutants
      - 28 of 30 drawn over all modules, 20 of 20 in control logic
-     -
+     - 28 of 30 and 20 of 20, with the stamp sweep (27 of 30 in
+       release-1.0, without it)
 
-The commands were ``signoff run signoff/trig_asap7.toml --only
-lock,design,bench,coverage``, ``signoff run signoff/trig_ihp.toml --only
-lock,design,bench`` and ``signoff run signoff/trig_asap7.toml --only mutants``.
+The two levels draw different mutants, since their RTL differs in the
+clock-gate wrapper. The stamp sweep came after release 1.0, so ``long`` in that
+release ends without it. The commands were ``signoff run
+signoff/trig_asap7.toml --only lock,design,bench,coverage``, ``signoff run
+signoff/trig_ihp.toml --only lock,design,bench`` and ``--only mutants`` on each
+level.
 The branch of the age counter's saturation in ``pair_select``, the only one
 not reached before, is now reached by ``long``.
 
@@ -377,7 +390,8 @@ Weaknesses
 
 These are known and listed here rather than hidden:
 
-* Two mutants survive, and the next two items show that both are equivalent.
+* Two mutants survive on each level (the same two), and the next two items show
+  that both are equivalent.
 * The reset value of ``s8_count`` in ``trig_front`` changes no output in any
   cycle. The count is read in two places. The event file's write ports take
   ``s8_valid & (s8_count > port)``, and stage 9 copies the count into

@@ -829,7 +829,7 @@ module trig_tb;
     task automatic test_long();
       int ages[5] = '{16384 + 100, 16384 + 100, 32766, 32767, 32767 + 300};
       int marks_after[5] = '{0, 1, 2, 2, 2};
-      edge_budget = 140000;
+      edge_budget = 180000;
       set_window(-100, 100, 20);
       set_slope(-4096, 4095);
       set_mode(4, 0);
@@ -869,6 +869,18 @@ module trig_tb;
         read_reg(A_STATUS, status);
         write_reg(A_EVENT_INDEX, ((status >> 8) + model.depth - 1) % model.depth);
         read_reg(A_EVENT_ENTRY, entry);
+      end
+
+      // Every stamp bit of every entry at both values. The file is filled twice, by a burst of
+      // overrun blocks at block counts 0x1555 and 0x2AAA, and read back entry by entry.
+      for (int burst = 0; burst < 2; burst++) begin
+        int target = burst == 0 ? 'h1555 : 'h2AAA;
+        drain();
+        blocks_of(300, (target - model.core.block_count + 16384) % 16384);
+        stim.square(-300, 300, 1, 16 * 8);
+        stim.hold(300, 16 * 4);
+        drain();
+        dump_event_log();
       end
     endtask
 
