@@ -9,8 +9,9 @@ capture block, which abuts it on the west, and the memory controller, which is
 reached by a route leaving the east edge. The register port, clocks, resets and
 scan come in on the south edge.
 
-The figures below come from run pass-3, the signed-off databases of both levels
-(``eco.odb``), unless a line says otherwise.
+The figures below come from run release-1.0 at commit b22f7dd, the signed-off
+databases of both levels (``eco.odb``), unless a line says otherwise. They
+repeat those of run pass-3.
 
 Outline and placement
 =====================
@@ -103,7 +104,7 @@ Hand-off views says how close they come to the flat figures).
 .. list-table::
    :header-rows: 1
 
-   * - figure (sign-off, run pass-3)
+   * - figure (sign-off, run release-1.0)
      - ASAP7 slow (SS)
      - ASAP7 fast (FF)
      - IHP slow
@@ -214,7 +215,7 @@ is this block's share of the chip's drop.
 .. list-table::
    :header-rows: 1
 
-   * - figure (sign-off, run pass-3, workload run)
+   * - figure (sign-off, run release-1.0, workload run)
      - ``trig_asap7``
      - ``trig_ihp``
    * - power of one instance
@@ -309,7 +310,7 @@ every port with a flat run of the netlist and sign-off's parasitics timed the
 same way, without derates. It also holds the LEF to the pin order files, the
 edge layers above, the routing limits and the die of the GDS.
 
-.. list-table:: Views check on the signed-off databases of run pass-3 (wrapper minus flat, worst port)
+.. list-table:: Views check in run release-1.0 (wrapper minus flat, worst port)
    :header-rows: 1
 
    * - check

@@ -170,3 +170,23 @@ are ideal and parasitics come from placement estimates.
      - 0 (sign-off drc)
      - 38,002 cells, 64.5%
      - :doc:`pass3`
+   * - release-1.0
+     - ``trig_asap7``
+     - clean ``make -j2 signoff`` with ``--release`` at b22f7dd, SIGNOFF PASS
+     - +47.4 ps (sign-off)
+     - 0
+     - +2.8 ps (fast, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 30,044 cells, 62.5%
+     - :doc:`release`
+   * - release-1.0
+     - ``trig_ihp``
+     - same run, SIGNOFF PASS
+     - +0.125 ns (sign-off)
+     - 0
+     - +0.026 ns (fast, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 38,002 cells, 64.5%
+     - :doc:`release`

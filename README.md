@@ -8,24 +8,27 @@ and passes the block on with its trigger mark, 15 cycles after it arrived. One
 SystemVerilog RTL is hardened twice as a flat macro: `trig_asap7` on ASAP7 at
 1.25 GHz and `trig_ihp` on IHP SG13G2 at 187.5 MHz.
 
-![trig_asap7 signed off, run pass-3](doc/layout_asap7.png)
+![trig_asap7 of release 1.0](doc/layout_asap7.png)
 
-*`trig_asap7` as signed off (run pass-3), cells by unit: lanes on the west
-(green), the window spine and interpolators in the middle (orange), the event
-file and qualifiers to the east (purple), the sample delay line through all of
-them (blue), the register port along the south edge (brown) and the mark and
-output stage at the east edge (red).*
+*`trig_asap7` as signed off for release 1.0 (runs pass-3 and release-1.0 built
+the same layout), cells by unit: lanes on the west (green), the window spine and
+interpolators in the middle (orange), the event file and qualifiers to the east
+(purple), the sample delay line through all of them (blue), the register port
+along the south edge (brown) and the mark and output stage at the east edge
+(red).*
 
-**Both levels are signed off** (`SIGNOFF PASS`, run pass-3), each from a clean
-build in a fresh clone: `trig_asap7` by `make -j2 signoff` at commit 185e36b
-and `trig_ihp` by `make signoff-trig_ihp` at commit 29a8402. The two commits
-differ only in the IHP placement setting and in documents, and every stage hash
-of both levels is the same at commit aa2bd9b and later, so `make signoff` there
-rebuilds the same databases. A single `make -j2 signoff` of both levels from
-an empty build at commit aa2bd9b then gave `SIGNOFF PASS` on both, with the own
-checks passing and every recorded figure the same. The project's own
-checks pass on both signed-off databases, and `make signoff` writes the hand-off
-views of each level.
+## Release 1.0
+
+**Release 1.0 is commit b22f7dd, tagged `v1.0`.** One `make -j2 signoff
+NUM_CORES=7 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release` in a fresh clone of that
+commit, from an empty build, gave `SIGNOFF PASS` with the release bars on
+`trig_asap7` and `trig_ihp` (run release-1.0, record in `runs/`). The same run
+passed the project's own checks, wrote the hand-off views of both levels,
+checked them and wrote the port tables. Every recorded figure repeated those
+of run pass-3, and CI passed at the same commit. One later commit adds a test
+to the bench (every block-stamp bit of the event file read at both values), for
+a mutant that the release's IHP sign-off left alive, and CI passed there too
+(commit ebe0170). The other later commits change only documents.
 
 The RTL is frozen at commit f1f56a7, which every pass used unchanged. A later
 RTL change needs a reason from a report, a review or a failing test, written in
@@ -33,45 +36,59 @@ its commit.
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`), all from sign-off or the
-project's own checks, on each level's signed-off ECO database. Slack is
-`clk_core` at the slow corner with uncertainty and 5% derates; hold is at the
-fast corner. `signoff/pending` is empty.
+Every figure is from run release-1.0 at commit b22f7dd (sign-off or the
+project's own checks, on each level's signed-off ECO database), and repeats
+run pass-3. Slack is `clk_core` at the slow corner with uncertainty and 5%
+derates, and hold is at the fast corner. `signoff/pending` is empty.
 
-| target | ASAP7 | measured | IHP | measured | run |
-|---|---|---|---|---|---|
-| core clock, setup | 1.25 GHz | +47.4 ps | 187.5 MHz | +0.125 ns | pass-3 |
-| hold, fast corner | met | +2.8 ps | met | +0.026 ns | pass-3 |
-| cells (buffers and ties aside) | about 46,000 | 26,501 | about 29,000 | 27,569 | pass-3 synthesis |
-| latency, input to output register | at most 18, fixed | 15 in every run | same | 15 in every run | bench |
-| throughput | 16 samples a cycle | 16 | same | 16 | bench `workload` |
-| utilization (first placement) | 58% | 57.1% | 58% | 57.5% | pass-3 |
-| outline, die area | 1.2:1, at most 8,085 um2 | 98.5 x 82.1 um, 8,084.6 um2 | 1.2:1, at most 1,046,000 um2 | 1,120.3 x 933.7 um, 1,045,997 um2 | pass-3 |
-| SLVT share | at most 32% | 24.5% | - | - | pass-3 |
-| static IR drop | at most 3% | 1.15% (26.9 mW) | at most 3% | 0.131% (100.9 mW) | pass-3 |
-| port registers from the mean clock | 30 ps | 18.3 ps (own check: 17 ps) | 300 ps | 0.094 ns (own check: 0.102 ns) | pass-3 |
-| worst port setup slack (own check) | reported | 214 ps | reported | 1.452 ns | pass-3 |
-| DRC, LVS | clean | pass, pass | clean | pass, pass | pass-3 |
+| target | ASAP7 | measured | IHP | measured |
+|---|---|---|---|---|
+| core clock, setup | 1.25 GHz | +47.4 ps | 187.5 MHz | +0.125 ns |
+| hold, fast corner | met | +2.8 ps | met | +0.026 ns |
+| cells (buffers and ties aside) | about 46,000 | 26,501 (synthesis) | about 29,000 | 27,569 (synthesis) |
+| latency, input to output register | at most 18, fixed | 15 in every run and mode | same | 15 in every run and mode |
+| throughput | 16 samples a cycle | 16 (bench `workload`) | same | 16 |
+| utilization (first placement) | 58% | 57.1% | 58% | 57.5% |
+| outline, die area | 1.2:1, at most 8,085 um2 | 98.5 x 82.1 um, 8,084.6 um2 | 1.2:1, at most 1,046,000 um2 | 1,120.3 x 933.7 um, 1,045,997 um2 |
+| SLVT share | at most 32% | 24.5% | - | - |
+| static IR drop | at most 3% | 1.15% (26.9 mW) | at most 3% | 0.131% (100.9 mW) |
+| port registers from the mean clock | 30 ps | 18.3 ps | 300 ps | 0.094 ns |
+| worst slack at a sample, mark or register port | reported | setup 226.1 ps, hold 7.2 ps | reported | setup 1.393 ns, hold 0.026 ns |
+| DRC, LVS | clean | pass, pass | clean | pass, pass |
 
 The ASAP7 cell estimate is 43% above what the RTL needs with `EVENT_DEPTH` at
 its largest accepted value (24). The specification, section Size, records why.
+The slack at every port is tabled in the integration notes, section Port
+timing.
 
 ## What is closed and what is open
 
 Closed: specification, interface and design review; RTL at full size, frozen;
-the reference model and the self-checking bench (12 runs, all passing on both
-levels, 100% of lines and 99.4% of branches, 28 of 30 and 20 of 20 mutants
-caught, and the gate-level runs); the four-state check; constraints by mode;
-both levels from a clean build to a signed-off ECO database, with hand-off
-views; the project's own checks of scan shift, per-port slack and port-register
-skew, layers and current density, passing on both levels and each seen to fail
-once on a spoiled database (`doc/verification.rst`).
+the reference model and the self-checking bench (12 runs, every trigger mode
+with and without the slope rule and holdoff, age and overrun-count saturation,
+resets at every phase of a transfer, all passing on both levels; 100% of lines
+and branches; 28 of 30 and 20 of 20 mutants caught on each level, the two
+survivors shown equivalent, where the release's IHP run caught 27 of 30 before
+the stamp test was added; the gate-level runs); the four-state check; constraints by mode;
+both levels from a clean build to a signed-off ECO database; the hand-off views,
+checked in a wrapper against the flat netlist; the per-port slack tables; the
+project's own checks of scan shift, port timing and port-register skew, layers
+and current density, each seen to fail once on a spoiled input
+(`doc/verification.rst`).
 
-Open: IHP places without the plan's region guides. With the guides held through
-global placement it kept the planned columns but missed setup by 0.89 ns once
-routed, so the unguided placement, which signs off, is kept (run record pass-3, and
-the physical plan, section Regions). ASAP7 has no current-density limits in its technology LEF,
-so that own check has nothing to judge there.
+Open:
+
+* IHP places without the plan's region guides. With the guides held through
+  global placement it kept the planned columns but missed setup by 0.89 ns once
+  routed, so the unguided placement, which signs off, is kept (run record
+  pass-3, and the physical plan, section Regions).
+* The timing models carry each arc's late table only, so hold through them
+  reads up to 13.1 ps (ASAP7) and 0.016 ns (IHP) better than the flat netlist
+  at the outputs, and they carry none of the block's own derates. The
+  integration notes, section Hand-off views, give the margin to keep or the flat
+  timing to run.
+* ASAP7 has no current-density limits in its technology LEF, so that own check
+  has nothing to judge there.
 
 ## Using it
 
