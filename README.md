@@ -69,12 +69,12 @@ with and without the slope rule and holdoff, age and overrun-count saturation,
 resets at every phase of a transfer, all passing on both levels; 100% of lines
 and branches; 28 of 30 and 20 of 20 mutants caught on each level, the two
 survivors shown equivalent, where the release's IHP run caught 27 of 30 before
-the stamp test was added; the gate-level runs); the four-state check; constraints by mode;
-both levels from a clean build to a signed-off ECO database; the hand-off views,
-checked in a wrapper against the flat netlist; the per-port slack tables; the
-project's own checks of scan shift, port timing and port-register skew, layers
-and current density, each seen to fail once on a spoiled input
-(`doc/verification.rst`).
+the stamp test was added; the gate-level runs); the four-state check;
+constraints by mode; both levels from a clean build to a signed-off ECO
+database; the hand-off views, checked in a wrapper against the flat netlist;
+the per-port slack tables; the project's own checks of scan shift, port timing
+and port-register skew, layers and current density, each seen to fail once on
+a spoiled input (`doc/verification.rst`).
 
 Open:
 
@@ -89,6 +89,9 @@ Open:
   timing to run.
 * ASAP7 has no current-density limits in its technology LEF, so that own check
   has nothing to judge there.
+* ASAP7 detailed routing takes about two hours on 7 threads, so an ASAP7 ECO
+  that reroutes costs more than an hour.
+* The ASAP7 cell estimate stays 43% above what the RTL needs (above).
 
 ## Using it
 
