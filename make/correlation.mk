@@ -46,3 +46,15 @@ path-reads: check-level
 	  READ_ODB=$(abspath $(READ_ODB)) READ_SPEF=$(abspath $(READ_SPEF)) \
 	  READ_SDC=$(CURDIR)/constraints/$(LEVEL).func.sdc > $(READ_OUT)
 	grep '^PATH READ' $(READ_OUT)
+
+# Each unit's cells against the plan's column, from a level's signed-off
+# database (scripts/unit_placement.py); name the run in UNIT_PLACEMENT_RUN
+UNIT_PLACEMENT_ODB ?= $(WORK)/eco.odb
+UNIT_PLACEMENT_DOC ?= doc/unit_placement_$(LEVEL).rst
+UNIT_PLACEMENT_RUN ?=
+
+.PHONY: unit-placement
+unit-placement: check-level
+	@test -n "$(UNIT_PLACEMENT_RUN)" || { echo "name the run in UNIT_PLACEMENT_RUN, such as \"release-1.1, commit aa2bd9b\""; exit 1; }
+	$(OPENROAD) -exit -no_splash -python scripts/unit_placement.py $(UNIT_PLACEMENT_ODB) $(UNIT_PLACEMENT_DOC) \
+	  "$(LEVEL), run $(UNIT_PLACEMENT_RUN)"

@@ -35,7 +35,8 @@ ci:
 signoff: signoff-trig_asap7 signoff-trig_ihp
 
 # Each level signs off its timing ECO's database. The project's own checks, the
-# hand-off views, their check and the port table follow whatever the verdict.
+# hand-off views, their check, the port table and the unit placement table
+# follow whatever the verdict.
 COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
 
 signoff-trig_asap7 signoff-trig_ihp: signoff-%:
@@ -47,4 +48,6 @@ signoff-trig_asap7 signoff-trig_ihp: signoff-%:
 	$(MAKE) --no-print-directory port-table LEVEL=$* PORT_TABLE_DOC=build/$*/port_slack.rst \
 	  PORT_TABLE_RUN="make signoff, commit $(COMMIT)" || status=1; \
 	$(MAKE) --no-print-directory views-check LEVEL=$* || status=1; \
+	$(MAKE) --no-print-directory unit-placement LEVEL=$* UNIT_PLACEMENT_DOC=build/$*/unit_placement.rst \
+	  UNIT_PLACEMENT_RUN="make signoff, commit $(COMMIT)" || status=1; \
 	exit $$status

@@ -30,7 +30,7 @@ UNITS = [
     ("mark merge", r"^u_mark_merge/", "0.80 to 1.00", ""),
     ("output stage", r"^u_output_stage/", "0.80 to 1.00", ""),
     ("status snapshot registers", r"^u_core_control/snap_(status|overrun|marks|entry)",
-     "0.00 to 1.00", "south strip"),
+     "ASAP7 0.35 to 0.80, south strip; IHP 0.50 to 0.68", "IHP: south of the event file"),
     ("core control", r"^u_core_control/", "0.00 to 1.00", "south strip"),
     ("register port", r"^u_register_port/", "0.00 to 0.45", "south strip"),
     ("reset synchronizers", r"^u_(core|reg)_reset_sync/", "0.45 to 0.55", "south strip"),
@@ -89,7 +89,7 @@ def main():
         cy = sum(y * a for _, y, a in found) / area
         xs = [x for x, _, _ in found]
         ys = [y for _, y, _ in found]
-        rows.append([unit, f"{len(found):,}", f"{area:,.0f}", f"{cx:.2f}, {cy:.2f}",
+        rows.append([unit, f"{len(found):,}", f"{area:,.1f}", f"{cx:.2f}, {cy:.2f}",
                      f"{percentile(xs, 0.05):.2f} to {percentile(xs, 0.95):.2f}",
                      f"{percentile(ys, 0.05):.2f} to {percentile(ys, 0.95):.2f}",
                      column + (f", {row}" if row else "")])

@@ -15,9 +15,14 @@
 #   lanes K L      the bands of lanes K to L
 #   strip          the register strip below lane 0
 #   stage S        the x span of delay-line stage S, of 16 across the core
-# K, L and S are expressions over the pattern's groups (\1, \2). Bits 160 and
-# up of a delay stage carry lane 0's previous sample. The first guide that
+#   tile T N A B   the T-th of N equal spans from share A to share B
+# K, L, S and T are expressions over the pattern's groups (\1, \2). Bits 160
+# and up of a delay stage carry lane 0's previous sample. The first guide that
 # matches a register is its own.
+#
+# REGION_GUIDES, where set, names a kit's file that sets kit_guides, read ahead
+# of the common guides, and cell_guides: these place cells that are not
+# registers (clock gates) and seed every cell that they match.
 
 if {$::env(SEED_SHARE) == 0} {
   utl::info FLW 920 "Region guides: off."
@@ -52,6 +57,13 @@ set guides {
   {^u_(core|reg)_reset_sync/}                                {0.45 0.55}       strip
 }
 
+set kit_guides {}
+set cell_guides {}
+if {[info exists ::env(REGION_GUIDES)] && $::env(REGION_GUIDES) ne ""} {
+  source $::env(REGION_GUIDES)
+  set guides [concat $kit_guides $guides]
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_width [expr {[$core xMax] - [$core xMin]}]
@@ -84,6 +96,12 @@ proc guide_span {spec groups low size} {
       return [list [lindex $band([expr int([lindex $spec 1])]) 0] [lindex $band([expr int([lindex $spec 2])]) 1]]
     }
     strip { return $strip }
+    tile {
+      lassign [lrange $spec 1 end] tile count from to
+      set tile [expr $tile]
+      return [list [expr {$low + $size * ($from + ($to - $from) * $tile / double($count))}] \
+                   [expr {$low + $size * ($from + ($to - $from) * ($tile + 1) / double($count))}]]
+    }
     stage {
       set stage [expr [lindex $spec 1]]
       return [list [expr {$low + $size * $stage / 16.0}] [expr {$low + $size * ($stage + 1) / 16.0}]]
@@ -108,6 +126,21 @@ foreach cell [all_registers -cells] {
   }
 }
 
+# Cells by guide, every one seeded
+set cells {}
+if {[llength $cell_guides]} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach {pattern x_spec y_spec} $cell_guides {
+      set found [regexp -inline $pattern $name]
+      if {[llength $found]} {
+        lappend cells [list $inst [lrange $found 1 end] $x_spec $y_spec]
+        break
+      }
+    }
+  }
+}
+
 # Seeds: one register in every few, so that the held cells stay under
 # SEED_SHARE percent of all and the first pass can spread the rest
 set instances [llength [$block getInsts]]
@@ -116,8 +149,8 @@ expr {srand(7)}
 set ::region_seeds {}
 set seeded 0
 set index 0
-foreach entry $guided {
-  if {[incr index] % $every} continue
+foreach entry [concat $guided $cells] {
+  if {[incr index] % $every && $index <= [llength $guided]} continue
   lassign $entry inst groups x_spec y_spec
   lassign [guide_span $x_spec $groups [$core xMin] $core_width] x_low x_high
   lassign [guide_span $y_spec $groups [$core yMin] $core_height] y_low y_high
@@ -138,4 +171,4 @@ if {[info exists ::env(HOLD_SEEDS)] && $::env(HOLD_SEEDS)} {
 } else {
   set ::env(GLOBAL_PLACEMENT_ARGS) [concat [env_var_or_empty GLOBAL_PLACEMENT_ARGS] -incremental]
 }
-utl::info FLW 921 "Region guides: [llength $guided] registers guided, $seeded seeded (one in $every)."
+utl::info FLW 921 "Region guides: [llength $guided] registers guided, $seeded seeded (one in $every, and [llength $cells] other cells)."

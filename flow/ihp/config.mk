@@ -39,6 +39,11 @@ export REPAIR_ALLOWANCE   = 3
 
 -include $(WORK_HOME)/core_area.mk
 
+# Wire parasitics of every estimate from here on: fitted to sign-off's
+# extraction, see the file (the kit's put long-net capacitance up to half too
+# low on Metal5)
+export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/ihp/layer_rc.tcl
+
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/post_floorplan.tcl
 export MAKE_TRACKS        = $(FLOW_ROOT)/flow/ihp/make_tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_ROOT)/flow/ihp/fastroute.tcl
@@ -50,13 +55,13 @@ export MAX_ROUTING_LAYER = Metal5
 ## Placement
 export PLACE_DENSITY_LB_ADDON = 0.10
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_ROOT)/flow/common/regions.tcl
-# Guides off. Freed seeds did not hold the plan's columns on this kit, and
-# seeds held through global placement (HOLD_SEEDS = 1) did, but that routed
-# level read -0.89 ns at sign-off's extraction: the status snapshot's read of
-# the event file, now far from the register strip, and the event file's read
-# pointer and clock-gate enables (run pass-3). Unguided, the same RTL signed
-# off with +0.125 ns (run pass-2).
-export SEED_SHARE             = 0
+# Guides held through global placement: freed after the first pass, as on
+# ASAP7, seeds did not hold the plan's columns on this kit (run pass-3). The
+# kit's guides put the status snapshot beside the event file and each entry's
+# clock gate beside its flops.
+export SEED_SHARE             = 5
+export HOLD_SEEDS             = 1
+export REGION_GUIDES          = $(FLOW_ROOT)/flow/ihp/guides.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/common/scan_chains.tcl
 
 ## Clock tree
