@@ -31,8 +31,14 @@ rc-correlation-spef: check-level
 rc-correlation-placement rc-correlation-grt: rc-correlation-%: rc-correlation-spef
 	$(CORR_RUN) RUN_LOG_NAME_STEM=corr_$* CORR_MODE=$* CORR_PINS=$(abspath $(CORR_WORK))/spef.paths
 
+# Endpoints count as critical within about a fifth of the period of sign-off
+corr_critical_trig_asap7 := 150
+corr_critical_trig_ihp   := 1.0
+
 rc-correlation: rc-correlation-placement rc-correlation-grt
-	$(PYTHON) scripts/rc_correlation.py $(CORR_WORK) | tee $(CORR_REPORT)
+	$(PYTHON) scripts/rc_correlation.py $(CORR_WORK) --unit $(unit_$(LEVEL)) \
+	  --critical $(corr_critical_$(LEVEL)) > $(CORR_REPORT)
+	cat $(CORR_REPORT)
 
 # The paths that the floorplan moves, with launch and capture clocks, read with
 # sign-off's extraction (flow/common/path_reads.tcl)
@@ -42,6 +48,7 @@ READ_OUT  ?= $(WORK)/path_reads.txt
 
 .PHONY: path-reads
 path-reads: check-level
+	mkdir -p $(WORK)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/path_reads.tcl RUN_LOG_NAME_STEM=path_reads \
 	  READ_ODB=$(abspath $(READ_ODB)) READ_SPEF=$(abspath $(READ_SPEF)) \
 	  READ_SDC=$(CURDIR)/constraints/$(LEVEL).func.sdc > $(READ_OUT)

@@ -117,5 +117,10 @@ What was not run
 ================
 
 The mode-6 fault is planted only by the ASAP7 configuration, because the RTL
-and the bench are the same on both levels. Mutants run on ASAP7 only, for the
-same reason. Nothing else was skipped or waived.
+and the bench are the same on both levels. Both levels' sign-offs ran their
+mutants (``mutants`` passed on each, IHP catching 27 of 30, as above); only
+the project's own ``make mutants`` runs them on ASAP7 alone. Nothing else was
+skipped or waived.
+
+*Corrected after the release:* this section first said that mutants ran on
+ASAP7 only, which the run's own log above contradicts.

@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 """Parasitic estimate against sign-off's extraction, from rc_correlation.tcl.
 
-rc_correlation.py DIR [--paths N] [--estimates placement grt]
+rc_correlation.py DIR [--paths N] [--estimates placement grt] [--unit ns] [--critical 1.0]
 
 DIR holds the files of flow/common/rc_correlation.tcl for each mode (spef and
 the estimates) and spef.layers from scripts/wire_layers.py. For each estimate
 the report gives:
   - setup slack at every clk_core endpoint that both timed, estimate less
     extraction: median, 5th and 95th percentile and the most optimistic, over
-    all endpoints and over those within 1 ns of failing at sign-off;
+    all endpoints and over those within --critical (1 ns) of failing;
   - every routed signal net by routed length and by its longest layer: the
     estimate's wire capacitance as a share of the extraction's, and the wire
     delay (latest load less driver arrival) less the extraction's;
@@ -122,10 +122,10 @@ def percentile(values, share):
     return ordered[min(len(ordered) - 1, max(0, int(round(share * (len(ordered) - 1)))))]
 
 
-def slack_row(label, values):
+def slack_row(label, values, unit):
     return (f"  {label:<34} {len(values):>6}  median {statistics.median(values):+.3f}"
             f"  5% {percentile(values, 0.05):+.3f}  95% {percentile(values, 0.95):+.3f}"
-            f"  most optimistic {max(values):+.3f} ns")
+            f"  most optimistic {max(values):+.3f} {unit}")
 
 
 def instance(pin):
@@ -137,6 +137,9 @@ def main():
     parser.add_argument("dir", type=Path)
     parser.add_argument("--paths", type=int, default=50)
     parser.add_argument("--estimates", nargs="+", default=["placement", "grt"])
+    parser.add_argument("--unit", default="ns", help="the SDC's time unit")
+    parser.add_argument("--critical", type=float, default=1.0,
+                        help="sign-off slack under which an endpoint counts as critical, in --unit")
     args = parser.parse_args()
 
     spef_ends = read_endpoints(args.dir / "spef.endpoints")
@@ -158,15 +161,16 @@ def main():
         if not common:
             fail(f"{mode}: no endpoint in common")
         print(f"setup slack, estimate less extraction (positive: the estimate is optimistic)")
-        print(slack_row("all endpoints", [ends[p] - spef_ends[p] for p in common]))
-        critical = [p for p in common if spef_ends[p] < 1.0]
+        print(slack_row("all endpoints", [ends[p] - spef_ends[p] for p in common], args.unit))
+        critical = [p for p in common if spef_ends[p] < args.critical]
         if critical:
-            print(slack_row("sign-off slack under 1 ns", [ends[p] - spef_ends[p] for p in critical]))
+            print(slack_row(f"sign-off slack under {args.critical:g} {args.unit}",
+                            [ends[p] - spef_ends[p] for p in critical], args.unit))
         print(f"  endpoints timed by sign-off only: {len(set(spef_ends) - set(ends))},"
               f" by the estimate only: {len(set(ends) - set(spef_ends))}")
 
         print("nets by routed length: estimate's wire capacitance as a share of the extraction's,"
-              " wire delay less the extraction's (ns)")
+              f" wire delay less the extraction's ({args.unit})")
         by_layer = {}
         for low, high in LENGTHS:
             ratios, delays, count = [], [], 0
@@ -209,7 +213,7 @@ def main():
                 line += f"  wire delay median {statistics.median(delays):+.4f}, 5% {percentile(delays, 0.05):+.4f}"
             print(line)
 
-        print(f"sign-off's {len(paths)} worst paths: delay from launch to capture, extraction less estimate (ns)")
+        print(f"sign-off's {len(paths)} worst paths: delay from launch to capture, extraction less estimate ({args.unit})")
         cell_total, net_total, nets_added = [], [], {}
         rows = []
         for path in paths:

@@ -39,9 +39,12 @@ export REPAIR_ALLOWANCE   = 3
 
 -include $(WORK_HOME)/core_area.mk
 
-# Wire parasitics of every estimate from here on: fitted to sign-off's
-# extraction, see the file (the kit's put long-net capacitance up to half too
-# low on Metal5)
+# Wire parasitics of every estimate from here on, fitted to sign-off's
+# extraction (see the file). Over the 784 endpoints of pass-3's guided level
+# within 1 ns of failing, global-route slack was 0.255 ns (median) and
+# 0.954 ns (worst) better than extracted with the kit's values, and is
+# 0.067 ns and 0.351 ns with these; SETUP_SLACK_MARGIN covers the 95th
+# percentile, 0.200 ns.
 export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/ihp/layer_rc.tcl
 
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/post_floorplan.tcl
@@ -74,6 +77,8 @@ export FLOW_SDC               = $(FLOW_ROOT)/constraints/trig_ihp.flow.sdc
 # Margins over the sign-off bars. At 0.05 ns, the enables of the event file's
 # clock gates read +0.056 ns after repair at global route and -0.258 ns at
 # sign-off, and 0.03 ns of hold margin left an input register 0.014 ns short.
+# With the fitted parasitics the global-route estimate is at most 0.200 ns
+# optimistic on 95% of the critical endpoints (run record Release 1.1).
 export SETUP_SLACK_MARGIN     = 0.2
 export HOLD_SLACK_MARGIN      = 0.05
 
