@@ -49,7 +49,7 @@ PLACE_INPUTS     = flow/common/regions.tcl flow/common/scan_twins.tcl flow/commo
 CTS_INPUTS       = flow/common/pre_cts.tcl flow/common/post_cts.tcl
 ROUTE_INPUTS     = $(wildcard flow/$(KIT)/route_*.tcl)
 FINAL_INPUTS     = flow/common/scan_report.py
-ECO_INPUTS       = flow/common/eco.tcl
+ECO_INPUTS       = flow/common/eco.tcl flow/common/port_balance.tcl
 
 ifneq ($(KIT),)
 ifneq ($(wildcard $(DESIGN_JSON)),)

@@ -79,6 +79,12 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLO
 remove_fillers
 global_route -start_incremental
 est::set_parasitics_src placement
+
+# Port registers balanced to the mean clock arrival, where the level asks
+if {[env_var_exists_and_non_empty PORT_REGISTER_SKEW]} {
+  source [file join $::env(FLOW_ROOT) flow common port_balance.tcl]
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_slack "after repair, routed nets from the SPEF"

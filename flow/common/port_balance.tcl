@@ -1,0 +1,113 @@
+# Port registers balanced to the mean clock arrival, in the ECO
+#
+# Sourced by flow/common/eco.tcl where PORT_REGISTER_SKEW (ns) is set, with
+# sign-off's SPEF read, the flow's SDC against the built tree and incremental
+# global routing started. Port budgets count from the mean clock arrival at
+# the clk_core registers, and the project's port check holds the sample and
+# mark registers near it. On the guided IHP level the output register sits
+# behind its own clock gate, whose branch the tree builder leaves about 0.1 ns
+# early (run record Release 1.1). This finds, for every sample or mark register
+# clocked more than PORT_REGISTER_SKEW before the mean (late arrivals at the
+# slow corner, every clk_core register in the mean), the clock gate that its
+# branch starts from, and where every port register below that gate is early,
+# puts a buffer of the tree's kind between the gate and its whole branch, up
+# to three rounds, until no such gate is left. Registers clocked late, and
+# early ones on the ungated tree, are left: a buffer there would move other
+# registers too. The project's port check, on sign-off's figures, judges the
+# result.
+
+namespace eval port_balance {}
+
+# The clock pin of a register
+proc port_balance::clock_pin {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} { return $pin }
+  }
+  return ""
+}
+
+# Late arrival at the slow corner, in ns
+proc port_balance::arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# The first driver up the clock net of a pin that is not a buffer or an
+# inverter (a clock gate, or none at the clock port): its instance and the net
+# that it drives, as OpenSTA objects
+proc port_balance::source {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { return "" }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {_(buf|inv)_\d+$} [get_property $cell ref_name]]} { return [list $cell $net] }
+    set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $input] != 1} { return "" }
+    set net [get_nets -of_objects $input]
+  }
+  return ""
+}
+
+proc port_balance::measure {} {
+  set sum 0.0
+  set count 0
+  foreach cell [all_registers -clock clk_core -cells] {
+    set pin [clock_pin $cell]
+    if {$pin eq ""} continue
+    set sum [expr {$sum + [arrival $pin]}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  set skews {}
+  foreach cell [concat [get_fanout -from [get_ports {smp_in_*}] -endpoints_only -only_cells] \
+                       [get_fanin -to [get_ports {smp_out_* trg_*}] -startpoints_only -only_cells]] {
+    set pin [clock_pin $cell]
+    if {$pin eq ""} continue
+    dict set skews [get_full_name $pin] [list $pin [expr {[arrival $pin] - $mean}]]
+  }
+  return [list $mean $skews]
+}
+
+set port_balance::limit $::env(PORT_REGISTER_SKEW)
+set port_balance::buffer sg13g2_buf_16
+if {[info exists ::env(PORT_BALANCE_BUFFER)]} { set port_balance::buffer $::env(PORT_BALANCE_BUFFER) }
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [port_balance::measure] mean skews
+  # Port registers by the source of their clock branch
+  set sources [dict create]
+  set nets [dict create]
+  set earliest 0.0
+  dict for {name entry} $skews {
+    lassign $entry pin skew
+    set earliest [expr {min($earliest, $skew)}]
+    set found [port_balance::source $pin]
+    if {$found eq ""} continue
+    lassign $found cell net
+    dict set nets [get_full_name $cell] [list $cell $net]
+    dict lappend sources [get_full_name $cell] $skew
+  }
+  puts [format "PORT BALANCE round %d: mean clk_core arrival %.3f ns, earliest port register %+.3f ns" \
+          $round $mean $earliest]
+  if {$earliest >= -$port_balance::limit} break
+  set inserted 0
+  dict for {name list} $sources {
+    set worst [tcl::mathfunc::min {*}$list]
+    set best [tcl::mathfunc::max {*}$list]
+    if {$worst >= -$port_balance::limit || $best > 0} continue
+    lassign [dict get $nets $name] cell net
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    insert_buffer -buffer_cell $port_balance::buffer -net $net \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name port_balance_${round}_[incr inserted]
+    puts [format "PORT BALANCE   %s: %d port registers from %+.3f to %+.3f ns, a %s after it" \
+            $name [llength $list] $worst $best $port_balance::buffer]
+  }
+  if {!$inserted} {
+    puts "PORT BALANCE   no clock source with only early port registers below it"
+    break
+  }
+}
+lassign [port_balance::measure] mean skews
+set skew_values [lmap {name entry} $skews { lindex $entry 1 }]
+puts [format "PORT BALANCE after: mean clk_core arrival %.3f ns, port registers %+.3f to %+.3f ns" \
+        $mean [tcl::mathfunc::min {*}$skew_values] [tcl::mathfunc::max {*}$skew_values]]
