@@ -60,20 +60,39 @@ ASAP7 the global placer then runs incrementally, so it holds the seeds while it
 places everything else and then frees them. We did not use placement regions,
 because the placer treats them as fences whatever their type.
 
-IHP places without guides. Freed seeds do not hold the columns on this kit:
-the placer spreads the lanes along the north edge and pulls the sample delay
-line into the south-west, and placed setup came out 0.44 ns short (run
-pass-3). Seeds held ``FIRM`` through the whole global placement
-(``HOLD_SEEDS``) and freed only for legalization do keep the planned columns,
-and that placement read +0.014 ns after repair at global route. Once routed
-and extracted, however, it missed setup by 0.89 ns. The status snapshot in the
-register strip reads the event file, which the columns put in the middle of
-the die, and the event file's read pointer and clock-gate enables also failed.
-Without guides, the event file lies along the south edge next to the register
-strip and the mark logic partly at the west edge, and the same RTL signed off
-with +0.125 ns (run pass-2), so that placement is kept. A guided IHP floorplan
-would at least need the snapshot registers guided beside the event file; that
-was not tried.
+On IHP the seeds are held ``FIRM`` through the whole global placement
+(``HOLD_SEEDS``) and freed only for legalization: freed after the first pass,
+as on ASAP7, they did not hold the columns on this kit, where the placer spread
+the lanes along the north edge and pulled the sample delay line into the
+south-west (run pass-3). IHP also reads guides of its own ahead of the common
+ones (``flow/ihp/guides.tcl``, named by ``REGION_GUIDES``):
+
+* the event file as its entries: 24 tiles of 4 columns by 6 rows, from 50 to
+  68% of the width and 22 to 78% of the height, in snake order so that
+  consecutive entries, which share the write ports' select terms, are
+  neighbours. Each entry's stored word, its pointer and valid bits and its clock
+  gate share a tile, and every gate is seeded there, so that a gate sits beside
+  the flops that it gates;
+* the pair select and the qualifiers east of it, 66 to 80% of the width, on the
+  read side;
+* the status snapshot (``snap_status``, ``snap_overrun``, ``snap_marks``,
+  ``snap_entry``) south of the event file, 50 to 68% of the width and 12 to 22%
+  of the height, beside the entries that it reads. Its two crossings, the
+  register side's ``event_index`` in and the status words out to
+  ``reg_rdata``, are bounded by their max delay of one core period, so they take
+  the long wires to the register strip, not the core's own paths. The register
+  strip keeps the register port, the shadow registers, the handshake and the
+  synchronizers.
+
+The first guided IHP attempt (run pass-3) kept the snapshot in the register
+strip, and the path from ``event_index`` through the event file's read mux and
+back to the strip crossed half the die twice. That attempt read +0.014 ns at
+global route and -0.89 ns once extracted: most of that gap was the flow's
+estimate, not the floorplan (section Estimates and extraction). Release 1.0
+placed IHP without guides, with the event file along the south edge under the
+register strip and part of the mark logic at the west edge. The placements of
+both, and of the main branch's guided level, are measured in section Unit
+placement.
 
 The 160-bit sample delay line runs through the lane bands from west to east on
 the horizontal layers, while the cross-lane logic uses the vertical ones.
@@ -114,6 +133,17 @@ spine with balanced branches east and west. Port budgets count from the mean
 clock arrival at the registers, so the input and output registers hang on
 branches balanced to that mean (within 30 ps on ASAP7). ``clk_reg`` serves only
 the south strip.
+
+On IHP the output register has a clock gate of its own, and placed by the
+plan's columns at the east edge its branch came out early: its 160 registers
+were clocked 0.088 to 0.134 ns before the mean, beyond the port check's bar of
+0.107 ns (run record Release 1.1). The tree builder cannot be told a target
+for one branch, so the ECO, which reads sign-off's extraction, balances it
+(``flow/common/port_balance.tcl``, ``PORT_REGISTER_SKEW``): where every sample
+or mark register below a clock gate is clocked more than 0.05 ns before the
+mean, it puts a buffer of the tree's kind between the gate and its branch, and
+repeats while any such gate is left. Registers on the ungated tree are left
+alone, since a buffer there would move their neighbours too.
 
 Every flop is replaced by its scan twin after the floorplan by an odb script
 (``flow/common/scan_flops.tcl``): SDFH on ASAP7, where DFFHQx4 is barred from
@@ -169,7 +199,10 @@ On IHP, the enables of the event file's clock gates are the paths that the
 estimates judge worst: a gate is clocked at the root side of its own branch,
 about 1 ns ahead of its flops, and its enable wire is long. With a setup margin
 of 0.05 ns these paths read +0.056 ns after repair at global route and
--0.258 ns once extracted (run pass-1), hence 0.2 ns.
+-0.258 ns once extracted (run pass-1), hence 0.2 ns. With the fitted
+parasitics of section Estimates and extraction, the same 0.2 ns covers the
+global-route estimate's 95th percentile of optimism over the critical
+endpoints.
 
 On ASAP7, neighbouring SDFH flops in a chain have about 17 ps of hold slack on
 the scan link with an ideal clock, so with chains that crossed between clock
@@ -183,6 +216,43 @@ hold the input budget sets, and 163 after global routing (run pass-3). The
 capacity settings push long wires off the pin layers M2 and M3, where the
 detailed router spends its time.
 
+Estimates and extraction
+========================
+
+The flow judges and repairs timing with estimated parasitics: from placement
+(one resistance and capacitance per micron of Steiner length) up to global
+routing, and from the global route's layers after it. Sign-off extracts the
+routed wires with the kit's rules. ``make rc-correlation`` times one routed
+database three ways, with either estimate and with sign-off's SPEF, and
+compares them endpoint by endpoint, net by net (by routed length and by
+longest layer) and stage by stage along sign-off's worst paths
+(``flow/common/rc_correlation.tcl``, ``scripts/rc_correlation.py``).
+
+On IHP the kit's layer values put the capacitance of long nets too low, most of
+all on Metal5 (0.086 fF/um, against about 0.19 fF/um extracted), and the via
+resistance at 2 ohm where the rules give 20. On the routed pass-3 guided
+database, a weak gate driving a 450 um net read 0.82 ns at global route and
+1.27 ns extracted, and over sign-off's 784 endpoints within 1 ns of failing the
+global-route slack was a median 0.255 ns and at worst 0.954 ns better than
+extracted. Almost all of it was in cell arcs (the drivers' delay into their
+load), not in the wires' own delay. ``flow/ihp/layer_rc.tcl``, the level's
+``LAYER_PARASITICS_FILE``, now sets each layer's capacitance by a fit of the
+extracted wire capacitance to the routed length on each layer (26,385 nets),
+each layer's and cut's resistance from the extraction rules, and the
+placement estimate's capacitance 1.19 times the kit's. The same endpoints then
+read a median 0.067 ns and at worst 0.351 ns optimistic at global route, and
+0.200 ns at the 95th percentile, which the 0.2 ns setup margin covers. On the
+release-1.0 database, placed without guides, the fitted values leave global
+route a median 0.148 ns pessimistic and at worst 0.297 ns optimistic (run
+record Release 1.1, section Estimate against extraction). The ECO and
+``make timing`` use the same file.
+
+ASAP7 keeps the kit's values. Measured the same way on its release-1.0
+database, over the 63 endpoints within 150 ps of failing at sign-off, its
+global-route estimate is a median 8.8 ps pessimistic and at worst 8.3 ps
+optimistic, within its 10 ps setup margin, and its placement estimate a median
+10.2 ps and at worst 29.7 ps optimistic (run record Release 1.1).
+
 Timing ECO
 ==========
 
@@ -192,9 +262,10 @@ SPEF a corner, repairs the remaining setup misses by sizing and pin swaps and
 the hold misses by delay cells, moves only new and resized cells, and reroutes
 only the nets whose pins changed. The nets that it changes are estimated from
 placement, which was 70 ps optimistic on one resized net in pass-1, so its
-setup margin is 0.1 ns on IHP and 5 ps on ASAP7. An ECO that finds nothing to
-repair leaves the database as it was, apart from fill, and starts no detailed
-routing.
+setup margin is 0.1 ns on IHP and 5 ps on ASAP7. On IHP it first balances the
+port registers behind an early clock gate (section Clocks and scan). An ECO
+that finds nothing to repair leaves the database as it was, apart from fill,
+and starts no detailed routing.
 
 On ASAP7 the ECO's detailed routing re-checks the whole die in every pass, about
 17 minutes each, and in its third pass it can rip up a net that it was not
@@ -203,3 +274,38 @@ asked to route and then find a pin of that net without access point
 rerouted from the start, and ``ECO_NEIGHBOUR_HALO`` can add the nets of every
 cell near a changed one (run pass-2). Both are empty for the current placement,
 whose pins differ from pass-2's.
+
+Unit placement
+==============
+
+Where each unit's cells lie on each level's signed-off database, against the
+plan's column, as shares of the core from its south-west corner: the centroid
+is area-weighted, and the extent gives the 5th to 95th percentile of the cell
+centres, so that a few strays do not widen it. Repair buffers count with the
+unit whose name they carry, clock-tree buffers, fill and taps with none. The
+tables are written by ``make unit-placement`` (``scripts/unit_placement.py``),
+and ``make signoff`` writes them for its run.
+
+ASAP7, whose placement the main branch does not change (run record Release
+1.1, section Guides by the data flow):
+
+.. include:: unit_placement_trig_asap7_release-1.0.rst
+
+IHP in release 1.0, placed without guides:
+
+.. include:: unit_placement_trig_ihp_release-1.0.rst
+
+IHP on the main branch, placed by the plan's columns with the kit's guides (the
+level recorded in run record-ihp-1.1, before the port balance, which moves no
+cell of a unit):
+
+.. include:: unit_placement_trig_ihp.rst
+
+Against release 1.0, the event file moved from the south strip (centroid at
+0.17 of the height) into the middle (0.72, 0.46), the pair select and
+qualifiers from the south-west to its east side, the mark merge from the west
+(0.22) to the east (0.79), and the status snapshot registers to the south of
+the event file (0.57, 0.13). The event file spreads east of its 50 to 68%
+seeds, to 0.96 at the 95th percentile: only one register in four is seeded,
+and its read and write logic follows the pair select and the spine.
+

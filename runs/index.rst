@@ -190,3 +190,33 @@ are ideal and parasitics come from placement estimates.
      - 0 (sign-off drc)
      - 38,002 cells, 64.5%
      - :doc:`release`
+   * - guided-1.1 trial
+     - ``trig_ihp``
+     - global route (guides by the data flow, fitted parasitics)
+     - -0.191 ns placed; +0.047 ns over the 0.2 ns margin at global route
+     - -0.573 ns placed (6 endpoints); 0 at global route
+     - no miss at global route
+     - 0
+     - not run
+     - utilization 58.3% placed
+     - :doc:`release11`
+   * - record-ihp-1.1
+     - ``trig_ihp``
+     - GDS, whole sign-off with ``--record`` at b9c5a78, SIGNOFF PASS; own port check failed
+     - +0.066 ns (sign-off)
+     - 0
+     - +0.059 ns (fast, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 38,989 cells, 66.4%
+     - :doc:`release11`
+   * - port-balance trial
+     - ``trig_ihp``
+     - ECO with the port balance on record-ihp-1.1's routed database
+     - met before and after the ECO (its own report)
+     - 0
+     - met
+     - 0
+     - not run
+     - 1 buffer added, 7 cells resized
+     - :doc:`release11`

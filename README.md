@@ -28,7 +28,35 @@ checked them and wrote the port tables. Every recorded figure repeated those
 of run pass-3, and CI passed at the same commit. One later commit adds a test
 to the bench (every block-stamp bit of the event file read at both values), for
 a mutant that the release's IHP sign-off left alive, and CI passed there too
-(commit ebe0170). The other later commits change only documents.
+(commit ebe0170). Later commits change the IHP flow (next section); the
+targets table below is still release 1.0's.
+
+## Towards release 1.1 (main branch, not released)
+
+The main branch places `trig_ihp` by the physical plan's columns: lanes west,
+the window spine and interpolators in the middle, the event file with its
+clock gates in entry tiles east of them, the pair select and qualifiers on its
+read side, the status snapshot beside it, and the mark and output logic at the
+east edge. The flow's parasitic estimates on IHP are fitted to sign-off's
+extraction: on pass-3's guided level the global-route estimate had been up to
+0.954 ns optimistic, and is at most 0.351 ns optimistic with the fitted values
+(physical plan, sections Regions, Estimates and extraction and Unit
+placement; run record `runs/release11.rst`).
+
+That level signs off: `signoff run signoff/trig_ihp.toml --record` on it gave
+`SIGNOFF PASS` (28 passed), setup +0.066 ns, hold +0.059 ns, 115.2 mW,
+IR drop 0.128%, port-register skew 0.121 ns against sign-off's 0.3 ns
+(run record-ihp-1.1, commit b9c5a78; the figures are in `runs/signoff.csv`).
+The same run's port tables and views check passed. **It is not released**,
+because the project's own port check fails on it: the 160 output registers,
+behind their own clock gate, are clocked 0.134 ns before the mean and six mark
+registers up to 0.123 ns after it, where the project holds them within
+0.107 ns. The ECO now delays the early gated branch
+(`flow/common/port_balance.tcl`); the late mark registers are still open
+(section What is closed and what is open). `trig_asap7` is unchanged on the
+main branch: two of its stage hashes moved (placement, for the kit guides in
+`flow/common/regions.tcl`, and the ECO, for `flow/common/eco.tcl`), but the
+seeds that it places from are the same as in release 1.0.
 
 The RTL is frozen at commit f1f56a7, which every pass used unchanged. A later
 RTL change needs a reason from a report, a review or a failing test, written in
@@ -78,10 +106,24 @@ a spoiled input (`doc/verification.rst`).
 
 Open:
 
-* IHP places without the plan's region guides. With the guides held through
-  global placement it kept the planned columns but missed setup by 0.89 ns once
-  routed, so the unguided placement, which signs off, is kept (run record
-  pass-3, and the physical plan, section Regions).
+* Release 1.1 (the guided IHP level) is not made. Its port-register skew
+  misses the project's own bar of 0.107 ns: the output register's gated branch
+  came out 0.134 ns early, which the ECO's port balance now delays (measured
+  by its own estimate, not yet by a sign-off run), and six mark registers on
+  the ungated tree 0.099 to 0.123 ns late, which no buffer can correct; they
+  need the clock tree itself changed. The IHP figures in `runs/signoff.csv`
+  are those of commit b9c5a78, before the port balance, so IHP must be
+  recorded again before the release run.
+* The fitted IHP parasitics still leave the global-route estimate up to
+  0.351 ns optimistic on single paths, above the 0.2 ns setup margin, and the
+  placement estimate up to 1.46 ns; the ECO, which reads sign-off's own
+  extraction, closes such a path.
+* On IHP an event-file clock gate is still clocked about 0.8 ns before the
+  flops that launch its enable, because the tree builder balances the gated
+  flops below it; this is the largest term of those paths.
+* The guided IHP level draws 14% more power than release 1.0 (115.2 against
+  100.9 mW, with the same activity), from 35% more wire (2.24 against
+  1.66 m).
 * The timing models carry each arc's late table only, so hold through them
   reads up to 13.1 ps (ASAP7) and 0.016 ns (IHP) better than the flat netlist
   at the outputs, and they carry none of the block's own derates. The
@@ -105,6 +147,11 @@ Open:
                                      # the views timed in a wrapper against the flat netlist; the LEF
     make port-table LEVEL=trig_asap7 PORT_TABLE_RUN="..."
                                      # worst slack at every port, doc/port_slack_LEVEL.rst
+    make unit-placement LEVEL=trig_ihp UNIT_PLACEMENT_RUN="..."
+                                     # each unit's cells against the plan, doc/unit_placement_LEVEL.rst
+    make rc-correlation LEVEL=trig_ihp [CORR_RC=flow/ihp/layer_rc.tcl]
+                                     # the flow's estimates against sign-off's extraction
+    make path-reads LEVEL=trig_ihp   # snapshot crossings and clock-gate enables, with their clocks
     make -j2 signoff NUM_CORES=7 SIGNOFF_CORES=7
                                      # both levels from synthesis to sign-off, own checks, views,
                                      # their check and the port tables (hours)
