@@ -41,6 +41,8 @@ proc port_balance::source {pin} {
     if {[llength $driver] != 1} { return "" }
     set cell [get_cells -of_objects $driver]
     if {![regexp {_(buf|inv)_\d+$} [get_property $cell ref_name]]} { return [list $cell $net] }
+    # A buffer that the late registers were moved to heads a branch of its own
+    if {[string match port_balance_up_* [get_full_name $cell]]} { return [list $cell $net] }
     set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
     if {[llength $input] != 1} { return "" }
     set net [get_nets -of_objects $input]
@@ -71,6 +73,67 @@ proc port_balance::measure {} {
 set port_balance::limit $::env(PORT_REGISTER_SKEW)
 set port_balance::buffer sg13g2_buf_16
 if {[info exists ::env(PORT_BALANCE_BUFFER)]} { set port_balance::buffer $::env(PORT_BALANCE_BUFFER) }
+# Late port registers first, where PORT_REGISTER_LATE (ns) is set: a buffer
+# cannot speed them, so each one later than that is clocked from one level
+# higher up its branch, by a new buffer of the tree's kind on the net that
+# feeds its leaf buffer's driver. Registers that share that net share the new
+# buffer, which then heads a branch of port registers only, so the rounds
+# below can delay it back towards the mean.
+if {[info exists ::env(PORT_REGISTER_LATE)] && $::env(PORT_REGISTER_LATE) ne ""} {
+  lassign [port_balance::measure] mean skews
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $port_balance::buffer]
+  set groups [dict create]
+  dict for {name entry} $skews {
+    lassign $entry pin skew
+    if {$skew <= $::env(PORT_REGISTER_LATE)} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [$iterm getNet]
+    set leaf_driver [$leaf getFirstOutput]
+    if {$leaf_driver eq "NULL"} continue
+    set input ""
+    foreach term [[$leaf_driver getInst] getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set input $term }
+    }
+    if {$input eq ""} continue
+    set parent_driver [[$input getNet] getFirstOutput]
+    if {$parent_driver eq "NULL" || ![regexp {_buf_\d+$} [[[$parent_driver getInst] getMaster] getName]]} continue
+    set grand ""
+    foreach term [[$parent_driver getInst] getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set grand [$term getNet] }
+    }
+    if {$grand eq ""} continue
+    dict lappend groups [$grand getName] [list $iterm $skew]
+  }
+  set count 0
+  dict for {grand_name members} $groups {
+    set grand [$block findNet $grand_name]
+    set buffer [odb::dbInst_create $block $master port_balance_up_[incr count]]
+    set net [odb::dbNet_create $block port_balance_up_net_$count]
+    $net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member iterm skew
+      set box [[$iterm getInst] getBBox]
+      incr x [$box xMin]
+      incr y [$box yMin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} { $term connect $grand }
+      if {[$term isOutputSignal]} { $term connect $net }
+    }
+    puts [format "PORT BALANCE   %d late port registers (%s) now clocked from %s, one level up, by %s" \
+            [llength $members] [join [lmap m $members { format %+.3f [lindex $m 1] }] " "] \
+            $grand_name [$buffer getName]]
+  }
+  if {!$count} { puts "PORT BALANCE   no port register later than $::env(PORT_REGISTER_LATE) ns" }
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   lassign [port_balance::measure] mean skews
   # Port registers by the source of their clock branch

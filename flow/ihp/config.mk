@@ -100,3 +100,8 @@ export ECO_HOLD_MARGIN  = 0.02
 # such a branch until its port registers lie within 0.05 ns of the mean
 # (flow/common/port_balance.tcl, run record Release 1.1).
 export PORT_REGISTER_SKEW = 0.05
+# Six mark registers on ungated leaves were clocked up to 0.123 ns late at the
+# port check; in the ECO's own measure the output side's ungated registers
+# read +0.046 to +0.075 ns and the inputs at most +0.035 ns. Those later than
+# 0.045 ns are clocked from one level higher up the tree, then delayed back.
+export PORT_REGISTER_LATE = 0.045
