@@ -11,10 +11,10 @@
 # slow corner, every clk_core register in the mean), the clock gate that its
 # branch starts from, and where every port register below that gate is early,
 # puts a buffer of the tree's kind between the gate and its whole branch, up
-# to three rounds, until no such gate is left. Registers clocked late, and
-# early ones on the ungated tree, are left: a buffer there would move other
-# registers too. The project's port check, on sign-off's figures, judges the
-# result.
+# to three rounds, until no such gate is left. Late registers are first
+# moved up the tree where PORT_REGISTER_LATE is set (below); early ones on the
+# ungated tree are left, since a buffer there would move other registers too.
+# The project's port check, with its own extraction, judges the result.
 
 namespace eval port_balance {}
 
@@ -76,9 +76,9 @@ if {[info exists ::env(PORT_BALANCE_BUFFER)]} { set port_balance::buffer $::env(
 # Late port registers first, where PORT_REGISTER_LATE (ns) is set: a buffer
 # cannot speed them, so each one later than that is clocked from one level
 # higher up its branch, by a new buffer of the tree's kind on the net that
-# feeds its leaf buffer's driver. Registers that share that net share the new
-# buffer, which then heads a branch of port registers only, so the rounds
-# below can delay it back towards the mean.
+# feeds its leaf buffer's driver. Up to eight registers that share that net
+# share a new buffer, which then heads a branch of port registers only, so the
+# rounds below can delay it back towards the mean.
 if {[info exists ::env(PORT_REGISTER_LATE)] && $::env(PORT_REGISTER_LATE) ne ""} {
   lassign [port_balance::measure] mean skews
   set block [ord::get_db_block]
@@ -105,8 +105,15 @@ if {[info exists ::env(PORT_REGISTER_LATE)] && $::env(PORT_REGISTER_LATE) ne ""}
     if {$grand eq ""} continue
     dict lappend groups [$grand getName] [list $iterm $skew]
   }
-  set count 0
+  # At most eight registers a new buffer: the kit's fanout limit, as in the tree
+  set chunks {}
   dict for {grand_name members} $groups {
+    for {set first 0} {$first < [llength $members]} {incr first 8} {
+      lappend chunks $grand_name [lrange $members $first [expr {$first + 7}]]
+    }
+  }
+  set count 0
+  foreach {grand_name members} $chunks {
     set grand [$block findNet $grand_name]
     set buffer [odb::dbInst_create $block $master port_balance_up_[incr count]]
     set net [odb::dbNet_create $block port_balance_up_net_$count]
