@@ -142,8 +142,16 @@ for one branch, so the ECO, which reads sign-off's extraction, balances it
 (``flow/common/port_balance.tcl``, ``PORT_REGISTER_SKEW``): where every sample
 or mark register below a clock gate is clocked more than 0.05 ns before the
 mean, it puts a buffer of the tree's kind between the gate and its branch, and
-repeats while any such gate is left. Registers on the ungated tree are left
-alone, since a buffer there would move their neighbours too.
+repeats while any such gate is left. The same level's ungated leaves at the
+east edge came out late instead: six mark registers up to 0.123 ns after the
+mean. A buffer cannot speed a register, so where ``PORT_REGISTER_LATE`` is set
+(IHP: 0.045 ns in the ECO's measure) the ECO first clocks each later port
+register from one level higher up its branch, through a new buffer on the net
+that feeds its leaf buffer's driver; that buffer heads a branch of port
+registers only, which the rounds above then delay back towards the mean. On
+the recorded level this moved 11 output-side registers, and the port check
+then read every port register within 0.093 ns of the mean (run record
+Release 1.1).
 
 Every flop is replaced by its scan twin after the floorplan by an odb script
 (``flow/common/scan_flops.tcl``): SDFH on ASAP7, where DFFHQx4 is barred from
@@ -296,8 +304,8 @@ IHP in release 1.0, placed without guides:
 .. include:: unit_placement_trig_ihp_release-1.0.rst
 
 IHP on the main branch, placed by the plan's columns with the kit's guides (the
-level recorded in run record-ihp-1.1, before the port balance, which moves no
-cell of a unit):
+ECO database of run record-ihp-1.1, commit b9c5a78, before the port balance
+added its three clock buffers):
 
 .. include:: unit_placement_trig_ihp.rst
 

@@ -525,11 +525,13 @@ of the run that followed pass-1.
 The IHP bar on port-register skew is the project's own. It is a third of the
 0.3 ns that sign-off allows, so that skew takes little of the port budgets.
 
-Listed miss: on the guided IHP level of the main branch (run record Release
-1.1) the port check fails. As recorded, 160 output registers were clocked
-0.134 ns before the mean and six mark registers up to 0.123 ns after it; with
-the ECO's port balance the output registers read -0.021 ns, and the six mark
-registers (+0.108 to +0.120 ns) still fail. The bar stays as it is.
+On the guided IHP level of the main branch (run record Release 1.1) the port
+check failed as recorded at commit b9c5a78: 160 output registers were clocked
+0.134 ns before the mean and six mark registers up to 0.123 ns after it. The
+bar stayed as it is and the ECO gained the port balance: with its first part
+(commit 768327c) the output registers read -0.021 ns and the six mark
+registers still failed (+0.108 to +0.120 ns); with its second part (commit
+c780cbd) the check passed, every port register within 0.093 ns.
 
 Three further runs cover parts that the table does not. With the scan enable
 of one chain-4 flop moved onto ``smp_in_valid``, the trace still passes because

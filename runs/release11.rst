@@ -373,14 +373,55 @@ the six mark registers, +0.108 to +0.120 ns:
     PORT TIMING FAIL: 6 misses
 
 A buffer can only delay, and those six sit on ungated leaves that also clock
-other registers, so they need the tree itself changed (for instance their own
-branch taken from an earlier point of the tree, or the tree built with them as
-a group of their own). The balance's own figures (late arrivals at the slow
-corner with sign-off's SPEF, as the ECO reads them) differ from the port
-check's (its own extraction, the mean of early and late arrival) by up to
-0.06 ns, so the check, not the balance, is the judge. This database was not
-signed off, and a sign-off run of it with ``--record`` was started at commit
-768327c (below).
+other registers. The balance's own figures (late arrivals at the slow corner
+with sign-off's SPEF, as the ECO reads them) differ from the port check's (its
+own extraction, the mean of early and late arrival) by up to 0.06 ns, so the
+check, not the balance, is the judge.
+
+The second part (commit c780cbd), where ``PORT_REGISTER_LATE`` is set (IHP:
+0.045 ns in the ECO's measure, where the output side's ungated registers read
++0.046 to +0.075 ns and the input registers at most +0.035 ns), clocks each
+later port register from one level higher up its branch: a new buffer of the
+tree's kind on the net that feeds its leaf buffer's driver. That moved them to
+about -0.12 ns, and since the new buffer heads a branch of port registers
+only, the first part's rounds then delay it back:
+
+.. code-block:: text
+
+    PORT BALANCE   1 late port registers (+0.056) now clocked from clknet_5_31_0_clk_core_regs, one level up, by port_balance_up_1
+    PORT BALANCE   10 late port registers (+0.074 +0.049 +0.074 +0.050 +0.070 +0.075 +0.070 +0.050 +0.050 +0.062) now clocked from clknet_5_29_0_clk_core_regs, one level up, by port_balance_up_2
+    PORT BALANCE round 1: mean clk_core arrival 1.973 ns, earliest port register -0.130 ns
+    PORT BALANCE   u_output_stage/u_gate/u_cell: 160 port registers from -0.127 to -0.086 ns, a sg13g2_buf_16 after it
+    PORT BALANCE   port_balance_up_1: 1 port registers from -0.130 to -0.130 ns, a sg13g2_buf_16 after it
+    PORT BALANCE   port_balance_up_2: 10 port registers from -0.119 to -0.119 ns, a sg13g2_buf_16 after it
+    ECO: 12 cells new or resized
+
+The ECO's own report of that run had no setup or hold miss at either corner
+after its repair, and the project's port check on its database passed:
+
+.. code-block:: text
+
+    PORT TIMING PASS: worst slack 1.396 ns at trg_lane[0], port-register skew up to 0.093 ns (limit 0.107), insertion 1.797 ns
+
+The mark registers now read +0.088 to +0.093 ns, ``smp_out_valid`` +0.059 ns,
+the output data -0.021 ns and the inputs -0.053 to +0.089 ns. The margin to the
+bar is 14 ps, and the ECO's threshold of 0.045 ns sits 4 ps below the earliest
+register that it moved, so both rest on this database; a different placement
+needs them read again.
+
+A sign-off run of that ECO database with ``--record`` (commit c780cbd) failed
+``electrical`` and was stopped: the buffer that delayed the ten registers moved
+up the tree drove 10 pins, over the kit's fanout limit of 8.
+
+.. code-block:: text
+
+    FAIL  electrical   13 of 19 items passed, 256 s
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst port_balance_1_315661/X 10 (at most 8)
+    PASS  slack        30 of 30 items passed, 261 s
+
+Commit 9673aaa splits the registers moved up into groups of at most eight, one
+new buffer each, as the tree's clusters are (three new buffers then, for 1, 8
+and 2 registers).
 
 Attempts
 ========
@@ -407,10 +448,18 @@ Two guided IHP placements have been routed:
      - fitted to sign-off's extraction
      - met setup and hold at sign-off's extraction before the ECO;
        ``SIGNOFF PASS``; the project's port check failed on 166 port
-       registers, 6 after the port balance
+       registers, and passes with the ECO's port balance
 
 The second attempt meets timing, so no third placement was made, and
 ``HOLD_SEEDS`` stays in the flow, since the guided level uses it.
+
+Sign-off of the balanced level
+==============================
+
+``make signoff-trig_ihp SIGNOFF_FLAGS=--record`` at commit 9673aaa: the ECO
+on record-ihp-1.1's routed level with the port balance, then the whole
+sign-off. When this was written every check but ``drc`` had passed
+(``electrical`` 19 of 19, ``slack`` 30 of 30) and ``drc`` was running.
 
 Not released
 ============
@@ -418,12 +467,20 @@ Not released
 Release 1.1 was not made. A ``make -j2 signoff --release`` of both levels in a
 fresh clone of commit 75fbe16 was started and stopped after two minutes, once
 the recorded level's port check had failed: its ``trig_ihp`` half would have
-repeated that failure. What a release now needs: the six late mark registers
-brought within the bar, ``trig_ihp`` recorded again (its ECO has changed since
-b9c5a78), and then one clean run of both levels with ``--release``. ``trig_asap7``
-did not run again in this record; its seeds are the same as release 1.0's
-(section Guides by the data flow), and its ECO script differs only by the
-option that it does not set.
+repeated that failure. What a release now needs is one clean run of both
+levels at one commit with ``--release``, then this record's figures carried
+into the README and the integration notes, and the tag. ``trig_asap7`` did not
+run again in this record: its seeds are the same as release 1.0's (section
+Guides by the data flow), and its ECO script differs only by the option that
+it does not set, so its stage hashes for placement and the ECO moved while
+what they build should not; the release run will show it.
 
-CI (``.ci/run``, empty HOME, fresh clone) passed at commit b9c5a78 and at
-commit 75fbe16: ``8 passed, 0 failed``.
+The IHP levels of this record were built on from the databases of b9c5a78:
+the comments that later commits added to ``flow/ihp/config.mk`` changed its
+stage hashes but no setting, so the stamps of the floorplan to the final stage
+were carried over by hand rather than rebuilt, and only the ECO ran again at
+each commit that changed it.
+
+CI (``.ci/run``, empty HOME, fresh clone) passed at commits b9c5a78, 75fbe16,
+c780cbd and 9673aaa: ``8 passed, 0 failed``. Later commits change only
+documents and ``runs/signoff.csv``.

@@ -43,20 +43,24 @@ extraction: on pass-3's guided level the global-route estimate had been up to
 (physical plan, sections Regions, Estimates and extraction and Unit
 placement; run record `runs/release11.rst`).
 
-That level signs off: `signoff run signoff/trig_ihp.toml --record` on it gave
-`SIGNOFF PASS` (28 passed), setup +0.066 ns, hold +0.059 ns, 115.2 mW,
-IR drop 0.128%, port-register skew 0.121 ns against sign-off's 0.3 ns
-(run record-ihp-1.1, commit b9c5a78; the figures are in `runs/signoff.csv`).
-The same run's port tables and views check passed. **It is not released**,
-because the project's own port check fails on it: the 160 output registers,
-behind their own clock gate, are clocked 0.134 ns before the mean and six mark
-registers up to 0.123 ns after it, where the project holds them within
-0.107 ns. The ECO now delays the early gated branch
-(`flow/common/port_balance.tcl`); the late mark registers are still open
-(section What is closed and what is open). `trig_asap7` is unchanged on the
-main branch: two of its stage hashes moved (placement, for the kit guides in
-`flow/common/regions.tcl`, and the ECO, for `flow/common/eco.tcl`), but the
-seeds that it places from are the same as in release 1.0.
+The guided level met setup and hold at sign-off's extraction before its ECO,
+and `signoff run signoff/trig_ihp.toml --record` gave `SIGNOFF PASS` on it
+(run record-ihp-1.1, commit b9c5a78: setup +0.066 ns, hold +0.059 ns,
+115.2 mW, IR drop 0.128%). The project's own port check failed there: the
+output registers, behind their own clock gate, were clocked 0.134 ns before
+the mean and six mark registers up to 0.123 ns after it, where the project
+holds them within 0.107 ns. The ECO now balances them
+(`flow/common/port_balance.tcl`, commits 768327c, c780cbd and 9673aaa), and the port
+check passed on the balanced database (skew up to 0.093 ns). A sign-off run with `--record` of the balanced level
+(commit 9673aaa) had passed every check but `drc` when this was written, its
+result is in the run record.
+
+**Release 1.1 is not made**: the one clean `make -j2 signoff` of both levels
+with `--release` is still to run. `trig_asap7` is unchanged on the main branch
+but for two moved stage hashes (placement, for the kit guides in
+`flow/common/regions.tcl`, whose ASAP7 seeds were compared and are the same,
+and the ECO, for `flow/common/eco.tcl` and its option that ASAP7 does not set);
+it was not built again here.
 
 The RTL is frozen at commit f1f56a7, which every pass used unchanged. A later
 RTL change needs a reason from a report, a review or a failing test, written in
@@ -106,14 +110,14 @@ a spoiled input (`doc/verification.rst`).
 
 Open:
 
-* Release 1.1 (the guided IHP level) is not made. Its port-register skew
-  misses the project's own bar of 0.107 ns: the output register's gated branch
-  came out 0.134 ns early, which the ECO's port balance now delays (measured
-  by its own estimate, not yet by a sign-off run), and six mark registers on
-  the ungated tree 0.099 to 0.123 ns late, which no buffer can correct; they
-  need the clock tree itself changed. The IHP figures in `runs/signoff.csv`
-  are those of commit b9c5a78, before the port balance, so IHP must be
-  recorded again before the release run.
+* Release 1.1 is not made: the clean `--release` run of both levels at one
+  commit, its figures in this README and the integration notes (which still
+  give release 1.0's IHP figures, the level that is handed off), and the tag.
+* The port balance rests on this database: the port check's margin is 14 ps,
+  and the ECO's threshold for late registers (0.045 ns) sits 4 ps below the
+  earliest register that it moved. Its own measure (sign-off's SPEF, late
+  arrivals) and the port check's (its own extraction, mid arrivals) differ by
+  up to 0.06 ns, which was not traced.
 * The fitted IHP parasitics still leave the global-route estimate up to
   0.351 ns optimistic on single paths, above the 0.2 ns setup margin, and the
   placement estimate up to 1.46 ns; the ECO, which reads sign-off's own
@@ -176,8 +180,8 @@ KLayout, and the ASAP7 and IHP SG13G2 kits as installed with the flow.
 | `tb/` | reference model, stimulus and the top-level testbench; the four-state bench |
 | `designs/` | one design file for each level |
 | `constraints/` | SDC for each kit and mode, and the flow's SDC |
-| `flow/` | flow settings for each kit and the Tcl hooks: core size, pins, regions, grid, scan flops |
+| `flow/` | flow settings for each kit and the Tcl hooks: core size, pins, regions and IHP's own guides, grid, scan flops, fitted IHP parasitics, the ECO and its port balance |
 | `signoff/` | sign-off configurations and the locked limits |
-| `scripts/` | floorplan check, four-state check, scan shift, port timing and port tables, views check, CI steps |
+| `scripts/` | floorplan check, four-state check, scan shift, port timing and port tables, views check, parasitic correlation, unit placement table, CI steps |
 | `doc/` | specification, interface, physical plan, design review, verification, integration notes and their port tables |
 | `runs/` | the run table and a record of each run that decided something |
