@@ -148,10 +148,12 @@ mean. A buffer cannot speed a register, so where ``PORT_REGISTER_LATE`` is set
 (IHP: 0.045 ns in the ECO's measure) the ECO first clocks each later port
 register from one level higher up its branch, through a new buffer on the net
 that feeds its leaf buffer's driver; that buffer heads a branch of port
-registers only, which the rounds above then delay back towards the mean. On
-the recorded level this moved 11 output-side registers, and the port check
-then read every port register within 0.093 ns of the mean (run record
-Release 1.1).
+registers only, which the rounds above then delay back towards the mean, at
+most eight registers a buffer (the kit's fanout limit). On the recorded level
+this moved 11 output-side registers; sign-off passed on the result, and the
+port check read every port register within 0.110 ns of the mean, eight mark
+registers still up to 3 ps over its bar, because each round's delay is one
+fixed buffer of about 0.11 ns (run record Release 1.1).
 
 Every flop is replaced by its scan twin after the floorplan by an odb script
 (``flow/common/scan_flops.tcl``): SDFH on ASAP7, where DFFHQx4 is barred from

@@ -531,7 +531,11 @@ check failed as recorded at commit b9c5a78: 160 output registers were clocked
 bar stayed as it is and the ECO gained the port balance: with its first part
 (commit 768327c) the output registers read -0.021 ns and the six mark
 registers still failed (+0.108 to +0.120 ns); with its second part (commit
-c780cbd) the check passed, every port register within 0.093 ns.
+c780cbd) the check passed, every port register within 0.093 ns, but that
+database broke the kit's fanout limit. With at most eight registers a new
+buffer (commit 9673aaa, run record-ihp-1.1b, SIGNOFF PASS) the check fails
+again, by up to 3 ps: eight mark registers at +0.107 to +0.110 ns. Listed
+miss, open.
 
 Three further runs cover parts that the table does not. With the scan enable
 of one chain-4 flop moved onto ``smp_in_valid``, the trace still passes because

@@ -210,13 +210,23 @@ are ideal and parasitics come from placement estimates.
      - 0 (sign-off drc)
      - 38,989 cells, 66.4%
      - :doc:`release11`
-   * - port-balance trial
+   * - port-balance trials
      - ``trig_ihp``
-     - ECO with the port balance on record-ihp-1.1's routed database
-     - met before and after the ECO (its own report)
+     - ECO with the port balance on record-ihp-1.1's routed database (768327c, c780cbd)
+     - met before and after the ECO (its own report); c780cbd's sign-off failed fanout
      - 0
      - met
      - 0
      - not run
-     - 1 buffer added, 7 cells resized
+     - 1 and then 5 clock buffers added
+     - :doc:`release11`
+   * - record-ihp-1.1b
+     - ``trig_ihp``
+     - ECO with the port balance at 9673aaa, whole sign-off with ``--record``, SIGNOFF PASS; own port check failed by 3 ps
+     - +0.112 ns (sign-off)
+     - 0
+     - +0.059 ns (fast, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 39,126 cells, 66.5%
      - :doc:`release11`

@@ -448,7 +448,7 @@ Two guided IHP placements have been routed:
      - fitted to sign-off's extraction
      - met setup and hold at sign-off's extraction before the ECO;
        ``SIGNOFF PASS``; the project's port check failed on 166 port
-       registers, and passes with the ECO's port balance
+       registers, and with the ECO's port balance on 8, by up to 3 ps
 
 The second attempt meets timing, so no third placement was made, and
 ``HOLD_SEEDS`` stays in the flow, since the guided level uses it.
@@ -456,10 +456,39 @@ The second attempt meets timing, so no third placement was made, and
 Sign-off of the balanced level
 ==============================
 
-``make signoff-trig_ihp SIGNOFF_FLAGS=--record`` at commit 9673aaa: the ECO
-on record-ihp-1.1's routed level with the port balance, then the whole
-sign-off. When this was written every check but ``drc`` had passed
-(``electrical`` 19 of 19, ``slack`` 30 of 30) and ``drc`` was running.
+``make signoff-trig_ihp SIGNOFF_FLAGS=--record`` at commit 9673aaa (run
+record-ihp-1.1b): the ECO on record-ihp-1.1's routed level with the port
+balance, then the whole sign-off. The ``trig_ihp`` rows of
+``runs/signoff.csv`` are this run's.
+
+.. code-block:: text
+
+    PORT BALANCE   1 late port registers (+0.056) now clocked from clknet_5_31_0_clk_core_regs, one level up, by port_balance_up_1
+    PORT BALANCE   8 late port registers (+0.074 +0.049 +0.074 +0.050 +0.070 +0.075 +0.070 +0.050) now clocked from clknet_5_29_0_clk_core_regs, one level up, by port_balance_up_2
+    PORT BALANCE   2 late port registers (+0.050 +0.062) now clocked from clknet_5_29_0_clk_core_regs, one level up, by port_balance_up_3
+    ECO: 14 cells new or resized
+    ECO: 47 nets rerouted
+    PASS  electrical   19 of 19 items passed, 148 s
+    PASS  slack        30 of 30 items passed, 159 s
+    PASS  drc          3 of 3 items passed, 2483 s
+    SIGNOFF PASS trig_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    PORT TIMING FAIL: 8 misses
+      trg_lane[0]: register u_output_stage/trg_lane[0]$_SDFF_PP0_ is clocked +0.110 ns from the mean
+
+Sign-off passed: setup +0.112 ns (the output registers now capture later),
+hold +0.059 ns, 115.4 mW, IR drop 0.128%, port-register skew 0.112 ns by
+sign-off's measure (its bar 0.3 ns). The project's port check failed by up to
+3 ps: the eight mark registers under ``port_balance_up_2`` read +0.107 to
++0.110 ns, against the bar of 0.107 ns; ``trg_valid`` and ``trg_lane[3]``
+(under ``port_balance_up_3`` and ``up_1``) read +0.084 ns and
+``smp_out_valid`` +0.059 ns. With ten registers under one buffer (c780cbd)
+the same group had read +0.088 to +0.093 ns: the delay that the rounds add
+after a moved group is one ``sg13g2_buf_16``, a fixed step of about 0.11 ns,
+and with eight loads in place of ten the group came out a few picoseconds
+later. The balance needs a finer step, such as the delay cell of the kit's
+range that lands a group nearest the mean, and its target set from the port
+check's own measure; that is the next change, and it needs an ECO and a
+sign-off run again. The bar was not changed.
 
 Not released
 ============
@@ -467,9 +496,11 @@ Not released
 Release 1.1 was not made. A ``make -j2 signoff --release`` of both levels in a
 fresh clone of commit 75fbe16 was started and stopped after two minutes, once
 the recorded level's port check had failed: its ``trig_ihp`` half would have
-repeated that failure. What a release now needs is one clean run of both
-levels at one commit with ``--release``, then this record's figures carried
-into the README and the integration notes, and the tag. ``trig_asap7`` did not
+repeated that failure. What a release now needs: the port balance's finer
+step (section Sign-off of the balanced level), an ECO and a ``--record`` run
+of ``trig_ihp`` with it, one clean run of both levels at one commit with
+``--release``, this record's figures carried into the README and the
+integration notes, and the tag. ``trig_asap7`` did not
 run again in this record: its seeds are the same as release 1.0's (section
 Guides by the data flow), and its ECO script differs only by the option that
 it does not set, so its stage hashes for placement and the ECO moved while

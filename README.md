@@ -50,10 +50,12 @@ and `signoff run signoff/trig_ihp.toml --record` gave `SIGNOFF PASS` on it
 output registers, behind their own clock gate, were clocked 0.134 ns before
 the mean and six mark registers up to 0.123 ns after it, where the project
 holds them within 0.107 ns. The ECO now balances them
-(`flow/common/port_balance.tcl`, commits 768327c, c780cbd and 9673aaa), and the port
-check passed on the balanced database (skew up to 0.093 ns). A sign-off run with `--record` of the balanced level
-(commit 9673aaa) had passed every check but `drc` when this was written, its
-result is in the run record.
+(`flow/common/port_balance.tcl`, commits 768327c, c780cbd and 9673aaa). On
+the balanced level (run record-ihp-1.1b, commit 9673aaa) sign-off passed again
+(setup +0.112 ns, hold +0.059 ns, 115.4 mW; these are the IHP rows of
+`runs/signoff.csv`), and the port check still fails, by up to 3 ps: eight mark
+registers at +0.107 to +0.110 ns, because the balance delays in fixed steps of
+about 0.11 ns.
 
 **Release 1.1 is not made**: the one clean `make -j2 signoff` of both levels
 with `--release` is still to run. `trig_asap7` is unchanged on the main branch
@@ -110,14 +112,16 @@ a spoiled input (`doc/verification.rst`).
 
 Open:
 
-* Release 1.1 is not made: the clean `--release` run of both levels at one
-  commit, its figures in this README and the integration notes (which still
-  give release 1.0's IHP figures, the level that is handed off), and the tag.
-* The port balance rests on this database: the port check's margin is 14 ps,
-  and the ECO's threshold for late registers (0.045 ns) sits 4 ps below the
-  earliest register that it moved. Its own measure (sign-off's SPEF, late
-  arrivals) and the port check's (its own extraction, mid arrivals) differ by
-  up to 0.06 ns, which was not traced.
+* Release 1.1 is not made. The project's port check fails on the balanced
+  IHP level by up to 3 ps (eight mark registers at +0.107 to +0.110 ns against
+  0.107 ns); the balance needs a finer delay step, then an ECO and a
+  `--record` run of IHP, then the clean `--release` run of both levels, its
+  figures in this README and the integration notes (which still give release
+  1.0's IHP figures, the level that is handed off), and the tag.
+* The port balance's own measure (sign-off's SPEF, late arrivals) and the port
+  check's (its own extraction, mid arrivals) differ by up to 0.06 ns, which
+  was not traced; the balance's threshold for late registers (0.045 ns) sits
+  4 ps below the earliest register that it moved on this database.
 * The fitted IHP parasitics still leave the global-route estimate up to
   0.351 ns optimistic on single paths, above the 0.2 ns setup margin, and the
   placement estimate up to 1.46 ns; the ECO, which reads sign-off's own
