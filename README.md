@@ -57,12 +57,14 @@ the balanced level (run record-ihp-1.1b, commit 9673aaa) sign-off passed again
 registers at +0.107 to +0.110 ns, because the balance delays in fixed steps of
 about 0.11 ns.
 
-**Release 1.1 is not made**: the one clean `make -j2 signoff` of both levels
-with `--release` is still to run. `trig_asap7` is unchanged on the main branch
+**Release 1.1 is not made**: the port check's last 3 ps, a record run of IHP
+after that fix, and the one clean `make -j2 signoff` of both levels with
+`--release` are still to do. `trig_asap7` is unchanged on the main branch
 but for two moved stage hashes (placement, for the kit guides in
 `flow/common/regions.tcl`, whose ASAP7 seeds were compared and are the same,
 and the ECO, for `flow/common/eco.tcl` and its option that ASAP7 does not set);
-it was not built again here.
+it was not built again here. CI passed at commit 9673aaa; the commits after it
+change only documents and `runs/signoff.csv`.
 
 The RTL is frozen at commit f1f56a7, which every pass used unchanged. A later
 RTL change needs a reason from a report, a review or a failing test, written in
