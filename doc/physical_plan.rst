@@ -135,9 +135,8 @@ branches balanced to that mean (within 30 ps on ASAP7). ``clk_reg`` serves only
 the south strip.
 
 On IHP the output register has a clock gate of its own, and placed by the
-plan's columns at the east edge its branch came out early: its 160 registers
-were clocked 0.088 to 0.134 ns before the mean, beyond the port check's bar of
-0.107 ns (run record Release 1.1). The tree builder cannot be told a target
+plan's columns at the east edge its branch came out early: the port check
+read its 160 registers 0.134 ns before the mean, beyond its bar of 0.107 ns (run record Release 1.1). The tree builder cannot be told a target
 for one branch, so the ECO, which reads sign-off's extraction, balances it
 (``flow/common/port_balance.tcl``, ``PORT_REGISTER_SKEW``): where every sample
 or mark register below a clock gate is clocked more than 0.05 ns before the

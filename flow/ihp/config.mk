@@ -95,8 +95,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN  = 0.02
 # The output register's clock gate heads a branch that the tree leaves early:
-# placed by the plan's columns, its 160 registers were clocked 0.088 to
-# 0.134 ns before the mean, beyond the port check's 0.107 ns. The ECO delays
+# placed by the plan's columns, the port check read its 160 registers
+# 0.134 ns before the mean, beyond its 0.107 ns. The ECO delays
 # such a branch until its port registers lie within 0.05 ns of the mean
 # (flow/common/port_balance.tcl, run record Release 1.1).
 export PORT_REGISTER_SKEW = 0.05
