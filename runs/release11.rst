@@ -472,8 +472,14 @@ balance, then the whole sign-off. The ``trig_ihp`` rows of
     PASS  slack        30 of 30 items passed, 159 s
     PASS  drc          3 of 3 items passed, 2483 s
     SIGNOFF PASS trig_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SCAN SHIFT PASS: 8 chains, 1414 shift cycles
     PORT TIMING FAIL: 8 misses
       trg_lane[0]: register u_output_stage/trg_lane[0]$_SDFF_PP0_ is clocked +0.110 ns from the mean
+    LAYOUT CHECK PASS
+    CURRENT DENSITY PASS: 2 nets within the technology LEF's limits
+    PORT TABLE PASS: trig_ihp, 428 ports in 81 rows, worst setup 0.802 ns at scan_out[2], worst hold 0.091 ns at scan_in[4]
+    VIEWS ABSTRACT PASS: trig_ihp, 428 signal pins (west 161 on Metal3, east 171 on Metal3, south 96 on Metal2), ...
+    VIEWS TIMING PASS: trig_ihp, 118 rows, wrapper within 0.018 ns of flat (at scan_out[2])
 
 Sign-off passed: setup +0.112 ns (the output registers now capture later),
 hold +0.059 ns, 115.4 mW, IR drop 0.128%, port-register skew 0.112 ns by
