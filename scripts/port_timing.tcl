@@ -23,6 +23,33 @@ foreach library $::env(PORT_LIBERTY) { read_liberty $library }
 read_db $::env(PORT_ODB)
 set block [ord::get_db_block]
 
+# Names that look hierarchical but are not
+# The tree builder names its buffers and nets after the gated net that they
+# serve (clkbuf_5_5_0_u_sample_delay\/g_stage\[1\].gated_clk), and the timing
+# ECO writes the escaped slash plain, as sign-off's SPEF has it. Read back from
+# a SPEF, such a name is looked up as a path below an instance that does not
+# exist, and its net is left without parasitics: on eco.odb of record-ihp-1.1b
+# 1,035 clock-tree drivers behind the clock gates (and 45 in part) were timed
+# without wires, so gated branches read early against the mean. Any name whose
+# first part is not an instance of the top module gets its slashes escaped
+# again, in this session only. PORT_KEEP_NAMES=1 leaves the names as read, to
+# show the annotation check below failing.
+if {!([info exists ::env(PORT_KEEP_NAMES)] && $::env(PORT_KEEP_NAMES))} {
+  set tops [dict create]
+  foreach modinst [[$block getTopModule] getChildren] { dict set tops [$modinst getName] 1 }
+  set renamed 0
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    set slash [string first / $name]
+    if {$slash < 0 || [dict exists $tops [string range $name 0 [expr {$slash - 1}]]]} continue
+    if {[regsub -all {(^|[^\\])/} $name {\1\\/} escaped]} {
+      $object rename $escaped
+      incr renamed
+    }
+  }
+  puts "$renamed flat names with a slash escaped"
+}
+
 # Parasitics, extracted from the routed database. Placement estimates serve
 # only when asked for, to try the script before routing.
 set routed 0
@@ -51,6 +78,47 @@ if {$routed} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
+}
+
+# Every driver with a load has its net's parasitics: an output that drives
+# nothing (the tree's dummy loads) and an input that no cell reads have none
+if {$routed} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set missing {}
+  set counted 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
+      incr counted
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} continue
+    # A driver is a cell's output pin or an input port; its loads are the
+    # net's other cell pins and ports
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} { set net [sta::sta_to_db_net $net] }
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [[$block findBTerm [get_full_name [get_ports $name]]] getNet]
+    } else {
+      lappend missing "$name (not found)"
+      continue
+    }
+    if {$net eq "" || $net eq "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend missing $name }
+  }
+  if {$counted != 2} {
+    puts "PORT TIMING FAIL: the parasitic annotation report was not read ($counted of 2 counts)"
+    exit 1
+  }
+  if {[llength $missing]} {
+    puts "[llength $missing] drivers with loads have no or partial parasitics, for example:"
+    foreach name [lrange $missing 0 9] { puts "  $name" }
+    puts "PORT TIMING FAIL: [llength $missing] nets not annotated"
+    exit 1
+  }
+  puts "parasitics: every driver with a load annotated"
 }
 
 set ns [expr {[sta::time_ui_sta 1.0] * 1e9}]
