@@ -11,9 +11,14 @@
 # slow corner, every clk_core register in the mean), the clock gate that its
 # branch starts from, and where every port register below that gate is early,
 # puts a buffer of the tree's kind between the gate and its whole branch, up
-# to three rounds, until no such gate is left. Late registers are first
-# moved up the tree where PORT_REGISTER_LATE is set (below); early ones on the
-# ungated tree are left, since a buffer there would move other registers too.
+# to three rounds, until no such gate is left. Where PORT_BALANCE_BUFFERS
+# lists cells, each new buffer is then tried as each of them, and the one that
+# lands its branch's port registers nearest the mean is kept: one buffer of the
+# tree's kind delays a short branch by about 0.11 ns on IHP, as much as the
+# port check allows (record-ihp-1.1b). Late registers are first
+# moved up the tree where PORT_REGISTER_LATE is set (below). Early ones on the
+# ungated tree get a buffer of their own before their clock pins (last), since
+# a buffer higher up would move other registers too.
 # The project's port check, with its own extraction, judges the result.
 
 namespace eval port_balance {}
@@ -70,9 +75,53 @@ proc port_balance::measure {} {
   return [list $mean $skews]
 }
 
+# The cell for a new delay buffer: each of PORT_BALANCE_BUFFERS in turn, scored
+# by the largest distance from the mean among the port registers below it
+# (late arrivals, as above). A cell that gives any of them a clock slew above
+# the worst clk_core register clock slew before the balance is not taken.
+proc port_balance::slew {pin} {
+  return [get_property $pin slew_max_rise]
+}
+proc port_balance::choose {buffer_name names} {
+  if {![info exists ::env(PORT_BALANCE_BUFFERS)] || $::env(PORT_BALANCE_BUFFERS) eq ""} {
+    return $port_balance::buffer
+  }
+  set best ""
+  foreach master $::env(PORT_BALANCE_BUFFERS) {
+    replace_cell $buffer_name $master
+    lassign [port_balance::measure] mean skews
+    set score 0.0
+    set slew 0.0
+    foreach name $names {
+      lassign [dict get $skews $name] pin skew
+      set score [expr {max($score, abs($skew))}]
+      set slew [expr {max($slew, [port_balance::slew $pin])}]
+    }
+    set taken [expr {$slew <= $port_balance::slew_limit}]
+    puts [format "PORT BALANCE     %s as %s: farthest port register %.3f ns from the mean, clock slew %.3f ns%s" \
+            $buffer_name $master $score $slew [expr {$taken ? "" : ", over the tree's worst"}]]
+    if {$taken && ($best eq "" || $score < [lindex $best 1])} { set best [list $master $score] }
+    if {$taken && $master eq $port_balance::buffer} { set tree [list $master $score] }
+  }
+  # The tree's kind stays unless another cell lands the registers at least
+  # PORT_BALANCE_GAIN (default 0.01 ns) nearer the mean: a weak cell at the
+  # head of a large branch gained 4 ps on the first try.
+  set gain [expr {[info exists ::env(PORT_BALANCE_GAIN)] ? $::env(PORT_BALANCE_GAIN) : 0.01}]
+  if {[info exists tree] && ($best eq "" || [lindex $best 1] > [lindex $tree 1] - $gain)} { set best $tree }
+  if {$best eq ""} { set best [list $port_balance::buffer 0] }
+  replace_cell $buffer_name [lindex $best 0]
+  return [lindex $best 0]
+}
+
 set port_balance::limit $::env(PORT_REGISTER_SKEW)
 set port_balance::buffer sg13g2_buf_16
 if {[info exists ::env(PORT_BALANCE_BUFFER)]} { set port_balance::buffer $::env(PORT_BALANCE_BUFFER) }
+set port_balance::slew_limit 0.0
+foreach cell [all_registers -clock clk_core -cells] {
+  set pin [port_balance::clock_pin $cell]
+  if {$pin ne ""} { set port_balance::slew_limit [expr {max($port_balance::slew_limit, [port_balance::slew $pin])}] }
+}
+puts [format "PORT BALANCE worst clk_core register clock slew before: %.3f ns" $port_balance::slew_limit]
 # Late port registers first, where PORT_REGISTER_LATE (ns) is set: a buffer
 # cannot speed them, so each one later than that is clocked from one level
 # higher up its branch, by a new buffer of the tree's kind on the net that
@@ -145,6 +194,7 @@ for {set round 1} {$round <= 3} {incr round} {
   lassign [port_balance::measure] mean skews
   # Port registers by the source of their clock branch
   set sources [dict create]
+  set members [dict create]
   set nets [dict create]
   set earliest 0.0
   dict for {name entry} $skews {
@@ -155,6 +205,7 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign $found cell net
     dict set nets [get_full_name $cell] [list $cell $net]
     dict lappend sources [get_full_name $cell] $skew
+    dict lappend members [get_full_name $cell] $name
   }
   puts [format "PORT BALANCE round %d: mean clk_core arrival %.3f ns, earliest port register %+.3f ns" \
           $round $mean $earliest]
@@ -166,17 +217,43 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$worst >= -$port_balance::limit || $best > 0} continue
     lassign [dict get $nets $name] cell net
     set box [[sta::sta_to_db_inst $cell] getBBox]
-    insert_buffer -buffer_cell $port_balance::buffer -net $net \
+    # insert_buffer appends a number to the name that it is given
+    set buffer_name [get_full_name [insert_buffer -buffer_cell $port_balance::buffer -net $net \
       -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-      -buffer_name port_balance_${round}_[incr inserted]
+      -buffer_name port_balance_${round}_[incr inserted]]]
+    set chosen [port_balance::choose $buffer_name [dict get $members $name]]
     puts [format "PORT BALANCE   %s: %d port registers from %+.3f to %+.3f ns, a %s after it" \
-            $name [llength $list] $worst $best $port_balance::buffer]
+            $name [llength $list] $worst $best $chosen]
   }
   if {!$inserted} {
     puts "PORT BALANCE   no clock source with only early port registers below it"
     break
   }
 }
+# Early port registers that no branch buffer reached, because their clock
+# source also clocks port registers that are not early (the ungated tree): a
+# buffer of their own before their clock pins, one for each leaf net, its cell
+# chosen as above. Only those registers move.
+lassign [port_balance::measure] mean skews
+set leaves [dict create]
+dict for {name entry} $skews {
+  lassign $entry pin skew
+  if {$skew >= -$port_balance::limit} continue
+  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $name
+}
+set count 0
+dict for {leaf names} $leaves {
+  set pins [lmap name $names { lindex [dict get $skews $name] 0 }]
+  set box [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getBBox]
+  incr count
+  set buffer_name [get_full_name [insert_buffer -buffer_cell $port_balance::buffer -load_pins $pins \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name port_balance_pin_$count -net_name port_balance_pin_net_$count]]
+  set chosen [port_balance::choose $buffer_name $names]
+  puts [format "PORT BALANCE   %d early port registers on %s (%s), a %s before their clock pins" \
+          [llength $names] $leaf [join [lmap name $names { format %+.3f [lindex [dict get $skews $name] 1] }] " "] $chosen]
+}
+
 lassign [port_balance::measure] mean skews
 set skew_values [lmap {name entry} $skews { lindex $entry 1 }]
 puts [format "PORT BALANCE after: mean clk_core arrival %.3f ns, port registers %+.3f to %+.3f ns" \

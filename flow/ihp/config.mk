@@ -105,3 +105,11 @@ export PORT_REGISTER_SKEW = 0.05
 # read +0.046 to +0.075 ns and the inputs at most +0.035 ns. Those later than
 # 0.045 ns are clocked from one level higher up the tree, then delayed back.
 export PORT_REGISTER_LATE = 0.045
+# A buffer of the tree's kind (sg13g2_buf_16) delays a short branch by about
+# 0.11 ns, so each new balance buffer is tried as each of these cells, and
+# the one that lands its registers nearest the mean is kept where it gains at
+# least 0.01 ns over the tree's kind (PORT_BALANCE_GAIN). Port registers
+# still early after the branch rounds (the sample input's valid register read
+# -0.112 ns at sign-off, record-ihp-1.1b) get a buffer of their own before
+# their clock pins.
+export PORT_BALANCE_BUFFERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
