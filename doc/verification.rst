@@ -462,10 +462,14 @@ of the run that followed pass-1.
      - setup slack at every port of the sample, mark and register interfaces
        (func mode, slow corner, extracted parasitics) must not be negative,
        and every ``clk_core`` port register must be clocked within 30 ps
-       (ASAP7) or 0.107 ns (IHP) of the mean arrival
+       (ASAP7) or 0.107 ns (IHP) of the mean arrival; every driver with a load
+       must have its net's parasitics (since commit a5893df)
      - pass-1 ``final.odb`` with the clock pin of ``u_front/u_input/data[10]``
        moved behind two ``sg13g2_buf_2``: ``smp_in_data[10]: register
-       u_front/u_input/data[10]$_DFF_P_ is clocked +0.230 ns from the mean``
+       u_front/u_input/data[10]$_DFF_P_ is clocked +0.230 ns from the mean``;
+       record-ihp-1.1b ``eco.odb`` read with its names as they are
+       (``PORT_KEEP_NAMES=1``): ``PORT TIMING FAIL: 1125 nets not
+       annotated``
      - pass-1 ``final.odb``: ``PORT TIMING PASS: worst slack 1.497 ns at
        smp_out_data[68], port-register skew up to 0.071 ns (limit 0.107)``
    * - ``check_layout.py`` (``make layout-check``)
@@ -534,8 +538,27 @@ registers still failed (+0.108 to +0.120 ns); with its second part (commit
 c780cbd) the check passed, every port register within 0.093 ns, but that
 database broke the kit's fanout limit. With at most eight registers a new
 buffer (commit 9673aaa, run record-ihp-1.1b, SIGNOFF PASS) the check fails
-again, by up to 3 ps: eight mark registers at +0.107 to +0.110 ns. Listed
-miss, open.
+again, by up to 3 ps: eight mark registers at +0.107 to +0.110 ns.
+
+Those figures, and every earlier figure of this check on IHP, were read with a
+fault in the check itself. Its own extraction wrote a SPEF that it read back
+with 1,035 clock-tree drivers unannotated and 45 in part: the tree builder
+names the buffers and nets behind a clock gate after the gated net
+(``clkbuf_5_5_0_u_sample_delay/g_stage[1].gated_clk``), the ECO writes the
+escaped slash in such names plain to match sign-off's SPEF, and the SPEF
+reader then looks them up as paths below instances that do not exist. Those
+nets were timed without wires, so registers behind clock gates read early
+against the mean, and the mean itself read low (1.797 ns against 1.853 ns
+once annotated). The difference between the ECO balance's measure and the
+check's, up to 0.06 ns, came from this. The check now escapes such names again
+in its own session and fails where any driver with a load has no parasitics
+(commit a5893df). On record-ihp-1.1b ``eco.odb`` it then reads every port
+register within 0.054 ns of the mean except the sample input's valid
+register, -0.110 ns (sign-off's measure of the same register: -0.112 ns), and
+fails on that one; on release 1.0's ``trig_asap7`` ``eco.odb`` it passes, every
+port register within 8 ps. Read with its names as they are, that ASAP7
+database left 557 nets unannotated (934 names escaped once fixed), so the
+check's ASAP7 figures before the fix were read with the same gap.
 
 Three further runs cover parts that the table does not. With the scan enable
 of one chain-4 flop moved onto ``smp_in_valid``, the trace still passes because
