@@ -149,10 +149,17 @@ register from one level higher up its branch, through a new buffer on the net
 that feeds its leaf buffer's driver; that buffer heads a branch of port
 registers only, which the rounds above then delay back towards the mean, at
 most eight registers a buffer (the kit's fanout limit). On the recorded level
-this moved 11 output-side registers; sign-off passed on the result, and the
-port check read every port register within 0.110 ns of the mean, eight mark
-registers still up to 3 ps over its bar, because each round's delay is one
-fixed buffer of about 0.11 ns (run record Release 1.1).
+this moved 11 output-side registers. Each new delay buffer is tried as each
+cell of ``PORT_BALANCE_BUFFERS`` and the one that lands its registers nearest
+the mean is kept, where it gains at least 0.01 ns over the tree's
+``sg13g2_buf_16`` and keeps the tree's worst clock slew; a port register that
+is still early after the rounds, on a leaf that it shares with others, gets a
+buffer of its own before its clock pin. On the recorded level the ECO's own
+measure then put every port register within -0.042 to +0.034 ns of the mean,
+and the port check within 0.054 ns (run record Release 1.1, section A finer
+balance). The port check's earlier IHP figures were read with the clock nets
+behind the gates unannotated (same record, section The port check's own
+extraction).
 
 Every flop is replaced by its scan twin after the floorplan by an odb script
 (``flow/common/scan_flops.tcl``): SDFH on ASAP7, where DFFHQx4 is barred from

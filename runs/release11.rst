@@ -496,6 +496,139 @@ range that lands a group nearest the mean, and its target set from the port
 check's own measure; that is the next change, and it needs an ECO and a
 sign-off run again. The bar was not changed.
 
+The port check's own extraction
+===============================
+
+The 0.06 ns between the balance's measure and the port check's was traced to
+the check. Its own extraction writes a SPEF and reads it back, and 1,035
+clock-tree drivers behind the clock gates came back unannotated, 45 more in
+part. The tree builder names its buffers and nets after the gated net that
+they serve (``clkbuf_5_5_0_u_sample_delay\/g_stage\[1\].gated_clk``); the ECO
+writes the escaped slash plain, as sign-off's SPEF has it; read back from a
+SPEF, such a name is looked up as a path below an instance that does not
+exist. The check timed those nets without wires, so registers behind a clock
+gate read early against the mean, and the mean read low. Read one register at
+a time on the record-ihp-1.1b ``eco.odb`` (mean of early and late arrival,
+slow corner, in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - check as it was
+     - check, names escaped
+     - sign-off's SPEF
+   * - mean of every ``clk_core`` register
+     - 1.797
+     - 1.853
+     - 1.884
+   * - ``u_output_stage/trg_frac[1]``
+     - 1.907
+     - 1.907
+     - 1.943
+   * - ``u_output_stage/smp_out_data[5]`` (behind the output gate)
+     - 1.776
+     - 1.876
+     - 1.910
+   * - ``u_front/u_input/valid``
+     - 1.744
+     - 1.744
+     - 1.772
+
+The check now escapes the slashes again in its own session, in every name
+whose first part is not an instance of the top module (2,070 names on IHP, 934
+on ASAP7), and fails where any driver with a load is left without parasitics
+(commit a5893df). With the names as they are (``PORT_KEEP_NAMES=1``) it fails
+on the same database, and on release 1.0's ``trig_asap7`` database:
+
+.. code-block:: text
+
+    PORT TIMING FAIL: 1125 nets not annotated          (trig_ihp, record-ihp-1.1b eco.odb)
+    PORT TIMING FAIL: 557 nets not annotated           (trig_asap7, release-1.0 eco.odb)
+
+Fixed, it read:
+
+.. code-block:: text
+
+    trig_ihp, record-ihp-1.1b eco.odb:
+      smp_in_valid: register u_front/u_input/valid$_SDFF_PP0_ is clocked -0.110 ns from the mean
+    PORT TIMING FAIL: 1 misses
+    trig_asap7, release-1.0 eco.odb:
+    PORT TIMING PASS: worst slack 0.226 ns at smp_out_valid, port-register skew up to -0.008 ns (limit 0.030), insertion 0.238 ns
+
+On IHP every other port register then lay within 0.054 ns of the mean; the
+eight mark registers that had failed read +0.051 to +0.054 ns. The one miss,
+the sample input's valid register, is the register that sign-off's own measure
+put furthest from the mean (-0.112 ns, against its bar of 0.3 ns). It hangs
+on an ungated leaf, which the balance had left.
+
+A finer balance
+===============
+
+Commit 6030f7a changes the balance in two ways:
+
+* each new delay buffer is tried as each cell of ``PORT_BALANCE_BUFFERS``
+  (IHP: ``sg13g2_buf_16``, ``_8``, ``_4``, ``_2``, ``_1``); the cell that lands
+  the branch's port registers nearest the mean is kept where it gains at least
+  0.01 ns over the tree's ``sg13g2_buf_16`` (``PORT_BALANCE_GAIN``) and gives
+  no register a clock slew above the tree's worst (0.133 ns);
+* a port register still early after the branch rounds gets a buffer of its
+  own before its clock pin (``insert_buffer -load_pins``), its cell chosen the
+  same way.
+
+On the record-ihp-1.1b routed level (``make eco`` at 6030f7a, 7 threads), in
+the ECO's own measure (late arrivals, sign-off's SPEF):
+
+.. code-block:: text
+
+    PORT BALANCE   u_output_stage/u_gate/u_cell: 160 port registers from -0.127 to -0.086 ns, a sg13g2_buf_16 after it
+    PORT BALANCE   port_balance_up_1: 1 port registers from -0.130 to -0.130 ns, a sg13g2_buf_4 after it
+    PORT BALANCE   port_balance_up_2: 8 port registers from -0.112 to -0.112 ns, a sg13g2_buf_16 after it
+    PORT BALANCE   port_balance_up_3: 2 port registers from -0.118 to -0.118 ns, a sg13g2_buf_16 after it
+    PORT BALANCE   1 early port registers on clknet_6_7_0_clk_core_regs (-0.117), a sg13g2_buf_16 before their clock pins
+    PORT BALANCE after: mean clk_core arrival 1.976 ns, port registers -0.042 to +0.034 ns
+    ECO: 15 cells new or resized
+    ECO: 49 nets rerouted
+
+Without the 0.01 ns rule a first try took an ``sg13g2_buf_1`` at the head of
+the output gate's 160-register branch for 4 ps; it was stopped in its detailed
+routing. A smaller cell delays more, not less: in a probe session, a
+``sg13g2_buf_4`` in place of the ``sg13g2_buf_16`` above the eight mark
+registers clocked them 0.116 ns later. The smallest step stays that of
+``sg13g2_buf_16``, and the choice among the larger delays is what the change
+gains. The port check (fixed) on that ECO database:
+
+.. code-block:: text
+
+    PORT TIMING PASS: worst slack 1.431 ns at trg_lane[0], port-register skew up to 0.054 ns (limit 0.107), insertion 1.854 ns
+
+with the sample inputs at +0.007 to +0.033 ns, the output data at -0.016 to
++0.022 ns and the mark registers at +0.028 to +0.054 ns.
+
+Sign-off of the re-balanced level
+=================================
+
+``make signoff-trig_ihp NUM_CORES=7 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record``
+at commit 1ee366c (run record-ihp-1.1c; its flow is that of 6030f7a): the ECO
+of the section above on record-ihp-1.1's routed level, then the whole
+sign-off. The ``trig_ihp`` rows of ``runs/signoff.csv`` are this run's.
+
+.. code-block:: text
+
+    SIGNOFF PASS trig_ihp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SCAN SHIFT PASS: 8 chains, 1414 shift cycles
+    PORT TIMING PASS: worst slack 1.431 ns at trg_lane[0], port-register skew up to 0.054 ns (limit 0.107), insertion 1.854 ns
+    LAYOUT CHECK PASS
+    CURRENT DENSITY PASS: 2 nets within the technology LEF's limits
+    PORT TABLE PASS: trig_ihp, 428 ports in 81 rows, worst setup 0.802 ns at scan_out[2], worst hold 0.070 ns at smp_in_valid
+    VIEWS TIMING PASS: trig_ihp, 118 rows, wrapper within 0.018 ns of flat (at scan_out[2])
+
+Setup +0.113 ns, hold +0.059 ns, 115.4 mW, IR drop 0.128%; sign-off's
+port-register skew 0.092 ns (``u_control_copy/value[3]``, its bar 0.3 ns),
+where record-ihp-1.1b read 0.112 ns at the sample input's valid register. The
+worst hold at a port moved from 0.091 ns (``scan_in[4]``) to 0.070 ns at
+``smp_in_valid``, whose register is now clocked later by its own buffer.
+
 Not released
 ============
 
