@@ -96,14 +96,17 @@ export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN  = 0.02
 # The output register's clock gate heads a branch that the tree leaves early:
 # placed by the plan's columns, the port check read its 160 registers
-# 0.134 ns before the mean, beyond its 0.107 ns. The ECO delays
+# 0.134 ns before the mean, beyond its 0.107 ns (before its fix; sign-off's
+# SPEF put them 0.127 to 0.086 ns early, late arrivals). The ECO delays
 # such a branch until its port registers lie within 0.05 ns of the mean
 # (flow/common/port_balance.tcl, run record Release 1.1).
 export PORT_REGISTER_SKEW = 0.05
 # Six mark registers on ungated leaves were clocked up to 0.123 ns late at the
-# port check; in the ECO's own measure the output side's ungated registers
-# read +0.046 to +0.075 ns and the inputs at most +0.035 ns. Those later than
-# 0.045 ns are clocked from one level higher up the tree, then delayed back.
+# port check (as read before its fix of commit a5893df, which left the clock
+# nets behind the gates unannotated); in the ECO's own measure the output
+# side's ungated registers read +0.046 to +0.075 ns and the inputs at most
+# +0.035 ns. Those later than 0.045 ns are clocked from one level higher up
+# the tree, then delayed back.
 export PORT_REGISTER_LATE = 0.045
 # A buffer of the tree's kind (sg13g2_buf_16) delays a short branch by about
 # 0.11 ns, so each new balance buffer is tried as each of these cells, and
