@@ -9,9 +9,11 @@ capture block, which abuts it on the west, and the memory controller, which is
 reached by a route leaving the east edge. The register port, clocks, resets and
 scan come in on the south edge.
 
-The figures below come from run release-1.0 at commit b22f7dd, the signed-off
-databases of both levels (``eco.odb``), unless a line says otherwise. They
-repeat those of run pass-3.
+The figures below come from run release-1.1 at commit a071279, the signed-off
+databases of both levels (``eco.odb``), unless a line says otherwise. The
+``trig_asap7`` figures repeat those of release 1.0; ``trig_ihp`` is placed by
+the physical plan's columns since release 1.1, and its figures repeat those of
+run record-ihp-1.1c.
 
 Outline and placement
 =====================
@@ -30,7 +32,7 @@ Outline and placement
    * - ``trig_ihp``
      - 1,120.32 x 933.66
      - 1,100.16 x 910.98
-     - 38,002
+     - 39,127
 
 Instances are placed unrotated (R0). The lane order of both sample edges runs
 from south to north, so an instance mirrored about its horizontal axis (MX)
@@ -104,7 +106,7 @@ Hand-off views says how close they come to the flat figures).
 .. list-table::
    :header-rows: 1
 
-   * - figure (sign-off, run release-1.0)
+   * - figure (sign-off, run release-1.1)
      - ASAP7 slow (SS)
      - ASAP7 fast (FF)
      - IHP slow
@@ -112,17 +114,17 @@ Hand-off views says how close they come to the flat figures).
    * - ``clk_core`` insertion, mean at the registers
      - 0.238 ns
      - 0.148 ns
-     - 1.612 ns
-     - 0.707 ns
+     - 1.884 ns
+     - 0.826 ns
    * - ``clk_reg`` insertion, mean at the registers
      - 0.084 ns
      - 0.054 ns
-     - 0.649 ns
-     - 0.277 ns
+     - 0.615 ns
+     - 0.268 ns
    * - port registers, furthest from the ``clk_core`` mean
      - 18.3 ps
      -
-     - 0.094 ns
+     - 0.092 ns
      -
 
 The specification's bar for the port registers is 30 ps on ASAP7 and 0.3 ns on
@@ -215,24 +217,24 @@ is this block's share of the chip's drop.
 .. list-table::
    :header-rows: 1
 
-   * - figure (sign-off, run release-1.0, workload run)
+   * - figure (sign-off, run release-1.1, workload run)
      - ``trig_asap7``
      - ``trig_ihp``
    * - power of one instance
      - 26.9 mW
-     - 100.9 mW
+     - 115.4 mW
    * - of which clock
      - 11.3 mW
-     - 45.0 mW
+     - 57.3 mW
    * - instances on the product
      - 4
      - 2
    * - power of the instances together
      - 107.6 mW
-     - 201.9 mW
+     - 230.9 mW
    * - static drop, worst rail
      - 1.15% (8.0 mV)
-     - 0.131% (1.6 mV)
+     - 0.128% (1.5 mV)
 
 Power is sign-off's figure at its default (typical) corner, with the activity
 of the bench's ``workload`` run: a valid block every cycle at the specification's
@@ -310,7 +312,7 @@ every port with a flat run of the netlist and sign-off's parasitics timed the
 same way, without derates. It also holds the LEF to the pin order files, the
 edge layers above, the routing limits and the die of the GDS.
 
-.. list-table:: Views check in run release-1.0 (wrapper minus flat, worst port)
+.. list-table:: Views check in run release-1.1 (wrapper minus flat, worst port)
    :header-rows: 1
 
    * - check
@@ -318,16 +320,16 @@ edge layers above, the routing limits and the die of the GDS.
      - ``trig_ihp``
    * - setup, inputs
      - +2.2 to +4.5 ps
-     - +0.013 to +0.018 ns
+     - +0.006 to +0.018 ns
    * - setup, outputs
      - -1.7 to -0.5 ps
-     - -0.018 to -0.013 ns
+     - -0.018 to -0.007 ns
    * - hold, inputs
      - -1.8 to -0.7 ps
-     - -0.016 to -0.010 ns
+     - -0.017 to +0.002 ns
    * - hold, outputs
      - +6.2 to +13.1 ps
-     - +0.010 to +0.016 ns
+     - +0.005 to +0.016 ns
    * - LEF against the pin plan, layers and die
      - pass
      - pass
@@ -339,10 +341,10 @@ reads up to 13.1 ps (ASAP7) or 0.016 ns (IHP) better than it is.
 
 The per-port tables above are sign-off's view, with the block's 5% derates and
 budgets counted from a register clock pin whose arrival is derated too. Against
-them, a wrapper on the models reads hold up to 21.4 ps (ASAP7) and 0.073 ns
-(IHP) better at the inputs and up to 13.8 ps and 0.047 ns better at the
-outputs, and setup up to 43.7 ps and 0.233 ns better at the inputs. A chip that
+them, a wrapper on the models reads hold up to 21.4 ps (ASAP7) and 0.083 ns
+(IHP) better at the inputs and up to 13.8 ps and 0.042 ns better at the
+outputs, and setup up to 43.7 ps and 0.247 ns better at the inputs. A chip that
 applies its own derates to the block's instance does not recover the block's
 internal share. It should time hold at the block's ports flat, with the netlist
-and SPEF of the views, or keep 22 ps (ASAP7) and 0.08 ns (IHP) of extra hold
+and SPEF of the views, or keep 22 ps (ASAP7) and 0.09 ns (IHP) of extra hold
 margin at those ports.

@@ -91,7 +91,7 @@ global route and -0.89 ns once extracted: most of that gap was the flow's
 estimate, not the floorplan (section Estimates and extraction). Release 1.0
 placed IHP without guides, with the event file along the south edge under the
 register strip and part of the mark logic at the west edge. The placements of
-both, and of the main branch's guided level, are measured in section Unit
+both, and of release 1.1's guided level, are measured in section Unit
 placement.
 
 The 160-bit sample delay line runs through the lane bands from west to east on
@@ -302,8 +302,8 @@ unit whose name they carry, clock-tree buffers, fill and taps with none. The
 tables are written by ``make unit-placement`` (``scripts/unit_placement.py``),
 and ``make signoff`` writes them for its run.
 
-ASAP7, whose placement the main branch does not change (run record Release
-1.1, section Guides by the data flow):
+ASAP7, whose placement release 1.1 does not change (its release run built the
+same clock-tree database as release 1.0, byte for byte; run record Release 1.1):
 
 .. include:: unit_placement_trig_asap7_release-1.0.rst
 
@@ -311,9 +311,8 @@ IHP in release 1.0, placed without guides:
 
 .. include:: unit_placement_trig_ihp_release-1.0.rst
 
-IHP on the main branch, placed by the plan's columns with the kit's guides (the
-ECO database of run record-ihp-1.1, commit b9c5a78, before the port balance
-added its three clock buffers):
+IHP in release 1.1, placed by the plan's columns with the kit's guides (the
+signed-off ECO database of run release-1.1, commit a071279):
 
 .. include:: unit_placement_trig_ihp.rst
 

@@ -529,7 +529,7 @@ of the run that followed pass-1.
 The IHP bar on port-register skew is the project's own. It is a third of the
 0.3 ns that sign-off allows, so that skew takes little of the port budgets.
 
-On the guided IHP level of the main branch (run record Release 1.1) the port
+On the guided IHP level (run record Release 1.1) the port
 check failed as recorded at commit b9c5a78: 160 output registers were clocked
 0.134 ns before the mean and six mark registers up to 0.123 ns after it. The
 bar stayed as it is and the ECO gained the port balance: with its first part

@@ -230,3 +230,33 @@ are ideal and parasitics come from placement estimates.
      - 0 (sign-off drc)
      - 39,126 cells, 66.5%
      - :doc:`release11`
+   * - record-ihp-1.1c
+     - ``trig_ihp``
+     - ECO with the finer port balance at 6030f7a, whole sign-off with ``--record`` (commit 1ee366c), SIGNOFF PASS; own checks passed
+     - +0.113 ns (sign-off)
+     - 0
+     - +0.059 ns (fast, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 39,127 cells, 66.5%
+     - :doc:`release11`
+   * - release-1.1
+     - ``trig_asap7``
+     - clean ``make -j2 signoff`` with ``--release`` at a071279, SIGNOFF PASS
+     - +47.4 ps (sign-off)
+     - 0
+     - +2.8 ps (fast, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 30,044 cells, 62.5%
+     - :doc:`release11`
+   * - release-1.1
+     - ``trig_ihp``
+     - same run, SIGNOFF PASS
+     - +0.113 ns (sign-off)
+     - 0
+     - +0.059 ns (fast, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 39,127 cells, 66.5%
+     - :doc:`release11`

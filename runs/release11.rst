@@ -2,8 +2,8 @@
 Release 1.1: trig_ihp placed by the data flow
 =========================================================
 
-*Not released yet: the project's port check fails on the guided level (section
-Not released).*
+*Released: release 1.1 is commit a071279, tagged* ``v1.1`` *(section Release
+run).*
 
 Release 1.0 placed ``trig_ihp`` without the physical plan's columns: its event
 file lay along the south edge under the register strip, part of the mark and
@@ -448,10 +448,13 @@ Two guided IHP placements have been routed:
      - fitted to sign-off's extraction
      - met setup and hold at sign-off's extraction before the ECO;
        ``SIGNOFF PASS``; the project's port check failed on 166 port
-       registers, and with the ECO's port balance on 8, by up to 3 ps
+       registers, and with the ECO's port balance on 8, by up to 3 ps; with
+       the check's fix and the finer balance it passed (record-ihp-1.1c and
+       release-1.1, 0.054 ns)
 
-The second attempt meets timing, so no third placement was made, and
-``HOLD_SEEDS`` stays in the flow, since the guided level uses it.
+The second attempt meets timing and is release 1.1's placement, so no third
+placement was made, and ``HOLD_SEEDS`` stays in the flow, since the guided
+level uses it.
 
 Sign-off of the balanced level
 ==============================
@@ -629,28 +632,128 @@ where record-ihp-1.1b read 0.112 ns at the sample input's valid register. The
 worst hold at a port moved from 0.091 ns (``scan_in[4]``) to 0.070 ns at
 ``smp_in_valid``, whose register is now clocked later by its own buffer.
 
-Not released
-============
+Release run
+===========
 
-Release 1.1 was not made. A ``make -j2 signoff --release`` of both levels in a
-fresh clone of commit 75fbe16 was started and stopped after two minutes, once
-the recorded level's port check had failed: its ``trig_ihp`` half would have
-repeated that failure. What a release now needs: the port balance's finer
-step (section Sign-off of the balanced level), an ECO and a ``--record`` run
-of ``trig_ihp`` with it, one clean run of both levels at one commit with
-``--release``, this record's figures carried into the README and the
-integration notes, and the tag. ``trig_asap7`` did not
-run again in this record: its seeds are the same as release 1.0's (section
-Guides by the data flow), and its ECO script differs only by the option that
-it does not set, so its stage hashes for placement and the ECO moved while
-what they build should not; the release run will show it.
+Release 1.1 was built by one ``make -j2 signoff NUM_CORES=7 SIGNOFF_CORES=7
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit a071279, from an empty
+build (run release-1.1, started 08:09). ``--release`` applies the release bars,
+under which nothing may be open, and compares the figures with
+``runs/signoff.csv`` without writing it.
 
-The IHP levels of this record were built on from the databases of b9c5a78:
-the comments that later commits added to ``flow/ihp/config.mk`` changed its
-stage hashes but no setting, so the stamps of the floorplan to the final stage
-were carried over by hand rather than rebuilt, and only the ECO ran again at
-each commit that changed it.
+Since release 1.0, the stage hashes of both levels moved. On ``trig_ihp`` every
+stage changed (the guides, the fitted parasitics, the port balance). On
+``trig_asap7`` two did: placement, because ``flow/common/regions.tcl`` gained
+the kit guides, the tile span and cell seeding, and the ECO, because
+``flow/common/eco.tcl`` gained the options for the fitted parasitics and the
+port balance, and ``flow/common/port_balance.tcl`` joined its inputs. ASAP7
+sets neither option. Its synthesis and floorplan hashes are those of release
+1.0, and the run's ``cts.odb`` is the same file, byte for byte, as release
+1.0's (compared with ``cmp``), so its routing and ECO start from the same
+database. The IHP ``cts.odb`` of the run is likewise the same file as that of
+record-ihp-1.1c, whose earlier stages were carried over from b9c5a78 by
+renamed stamps.
 
-CI (``.ci/run``, empty HOME, fresh clone) passed at commits b9c5a78, 75fbe16,
-c780cbd and 9673aaa: ``8 passed, 0 failed``. Later commits change only
-documents and ``runs/signoff.csv``.
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``trig_asap7``
+     - ``trig_ihp``
+   * - verdict
+     - ``SIGNOFF PASS``, release bars, 29 passed, 5 not applicable
+     - ``SIGNOFF PASS``, release bars, 29 passed, 5 not applicable
+   * - setup, slow corner
+     - +47.4 ps
+     - +0.113 ns
+   * - hold, fast corner
+     - +2.8 ps
+     - +0.059 ns
+   * - ECO
+     - nothing to repair, no routing started
+     - port balance (8 clock buffers), 7 cells resized by repair, 49 nets
+       rerouted
+   * - power, static drop
+     - 26.9 mW, 1.15%
+     - 115.4 mW, 0.128%
+   * - port-register skew, sign-off (bar 30 ps, 0.3 ns)
+     - 18.3 ps
+     - 0.092 ns
+   * - port-register skew, own check (bar 30 ps, 0.107 ns)
+     - 8 ps
+     - 0.054 ns
+   * - own checks
+     - ``OWN CHECKS PASS``
+     - ``OWN CHECKS PASS``
+   * - views check
+     - abstract and timing pass, wrapper within 13.1 ps of flat
+     - abstract and timing pass, wrapper within 0.018 ns of flat
+   * - port table
+     - worst setup 166.3 ps (``scan_out[0]``), worst hold 3.7 ps
+       (``scan_in[6]``)
+     - worst setup 0.802 ns (``scan_out[2]``), worst hold 0.070 ns
+       (``smp_in_valid``)
+   * - figures against ``runs/signoff.csv``
+     - ``record`` passed, 21 of 21 figures, all equal (release 1.0's)
+     - ``record`` passed, 21 of 21 figures, all equal (record-ihp-1.1c's)
+
+The ``trig_ihp`` half, from the run's log:
+
+.. code-block:: text
+
+    PORT BALANCE after: mean clk_core arrival 1.976 ns, port registers -0.042 to +0.034 ns
+    ECO: 15 cells new or resized
+    ECO: 49 nets rerouted
+    PASS  drc          3 of 3 items passed, 915 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS trig_ihp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SCAN SHIFT PASS: 8 chains, 1414 shift cycles
+    PORT TIMING PASS: worst slack 1.431 ns at trg_lane[0], port-register skew up to 0.054 ns (limit 0.107), insertion 1.854 ns
+    LAYOUT CHECK PASS
+    CURRENT DENSITY PASS: 2 nets within the technology LEF's limits
+    OWN CHECKS PASS: trig_ihp
+    PORT TABLE PASS: trig_ihp, 428 ports in 81 rows, worst setup 0.802 ns at scan_out[2], worst hold 0.070 ns at smp_in_valid
+    VIEWS ABSTRACT PASS: trig_ihp, 428 signal pins (west 161 on Metal3, east 171 on Metal3, south 96 on Metal2), ...
+    VIEWS TIMING PASS: trig_ihp, 118 rows, wrapper within 0.018 ns of flat (at scan_out[2])
+
+The ``trig_asap7`` half, with the planted fault caught:
+
+.. code-block:: text
+
+    ECO: 0 cells new or resized
+    ECO: no net to reroute, wiring unchanged
+    PASS  mutants      2 of 2 items passed, 910 s
+    PASS  faults       1 of 1 items passed, 128 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS trig_asap7: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SCAN SHIFT PASS: 8 chains, 1414 shift cycles
+    PORT TIMING PASS: worst slack 0.226 ns at smp_out_valid, port-register skew up to -0.008 ns (limit 0.030), insertion 0.238 ns
+    LAYOUT CHECK PASS
+    OWN CHECKS PASS: trig_asap7
+    PORT TABLE PASS: trig_asap7, 428 ports in 81 rows, worst setup 166.3 ps at scan_out[0], worst hold 3.7 ps at scan_in[6]
+    VIEWS ABSTRACT PASS: trig_asap7, 428 signal pins (west 161 on M4, east 171 on M4, south 96 on M5), ...
+    VIEWS TIMING PASS: trig_asap7, 118 rows, wrapper within 13.1 ps of flat (at scan_out[0])
+
+The run ended at 11:06, 2 h 57 min after it started. Its ASAP7 port table is
+release 1.0's row for row, and its views check gives release 1.0's ranges.
+
+.. figure:: images/release11_release_asap7_eco.png
+
+   ``trig_asap7`` of run release-1.1, its signed-off ECO database, cells by
+   unit.
+
+.. figure:: images/release11_release_ihp_eco.png
+
+   ``trig_ihp`` of run release-1.1, its signed-off ECO database, cells by unit
+   (the colours of the physical plan).
+
+CI (``.ci/run``, empty HOME, fresh clone of a071279, 4 cores) passed:
+``8 passed, 0 failed``, in 13 minutes; it had passed at commits b9c5a78,
+75fbe16, c780cbd and 9673aaa too.
+
+Before this run, a ``make -j2 signoff --release`` of both levels in a fresh
+clone of commit 75fbe16 was started and stopped after two minutes, once the
+recorded level's port check had failed.

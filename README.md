@@ -8,88 +8,94 @@ and passes the block on with its trigger mark, 15 cycles after it arrived. One
 SystemVerilog RTL is hardened twice as a flat macro: `trig_asap7` on ASAP7 at
 1.25 GHz and `trig_ihp` on IHP SG13G2 at 187.5 MHz.
 
-![trig_asap7 of release 1.0](doc/layout_asap7.png)
+![trig_asap7 of release 1.1](doc/layout_asap7.png)
 
-*`trig_asap7` as signed off for release 1.0 (runs pass-3 and release-1.0 built
-the same layout), cells by unit: lanes on the west (green), the window spine and
-interpolators in the middle (orange), the event file and qualifiers to the east
-(purple), the sample delay line through all of them (blue), the register port
-along the south edge (brown) and the mark and output stage at the east edge
-(red).*
+*`trig_asap7` as signed off for release 1.1 (the same layout as release 1.0),
+cells by unit: lanes on the west (green), the window spine and interpolators in
+the middle (orange), the event file and qualifiers to the east (purple), the
+sample delay line through all of them (blue), the register port along the south
+edge (brown) and the mark and output stage at the east edge (red).*
+
+![trig_ihp of release 1.1](doc/layout_ihp.png)
+
+*`trig_ihp` as signed off for release 1.1, in the same colours: placed by the
+physical plan's columns, with the event file in entry tiles east of the spine
+and the mark and output stage at the east edge.*
+
+## Release 1.1
+
+**Release 1.1 is commit a071279, tagged `v1.1`.** One `make -j2 signoff
+NUM_CORES=7 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release` in a fresh clone of that
+commit, from an empty build, gave `SIGNOFF PASS` with the release bars on
+`trig_asap7` and `trig_ihp` (run release-1.1, record `runs/release11.rst`,
+section Release run). The same run passed the project's own checks, wrote and
+checked the hand-off views of both levels and wrote the port tables, and its
+figures equalled `runs/signoff.csv`: those of release 1.0 for `trig_asap7` and
+of run record-ihp-1.1c for `trig_ihp`. CI passed at the same commit. The RTL,
+the limits and the bench are those of release 1.0; the RTL is frozen at commit
+f1f56a7.
+
+What changed since release 1.0, all in the IHP flow and the project's checks:
+
+* `trig_ihp` is placed by the physical plan's columns: lanes west, the window
+  spine and interpolators in the middle, the event file with its clock gates in
+  entry tiles east of them, the pair select and qualifiers on its read side,
+  the status snapshot beside it, and the mark and output logic at the east
+  edge (physical plan, sections Regions and Unit placement).
+* The flow's parasitic estimates on IHP are fitted to sign-off's extraction:
+  on the guided level the global-route estimate had been up to 0.954 ns
+  optimistic, and is at most 0.351 ns optimistic with the fitted values
+  (physical plan, section Estimates and extraction).
+* The ECO balances the port registers to the mean clock arrival
+  (`flow/common/port_balance.tcl`): on IHP the output register's gated branch
+  came out early and some ungated leaves at the east edge late.
+* The project's port check now times the clock nets behind the clock gates
+  with their wires. Its own extraction had left 1,035 of their drivers
+  unannotated on IHP (557 nets on ASAP7), so gated branches read early; it
+  now fails where any driver with a load has no parasitics
+  (`doc/verification.rst`).
+
+`trig_ihp` draws 14% more power than in release 1.0 (115.4 against
+100.9 mW, with the same activity), from 35% more wire; its setup slack is
++0.113 ns (release 1.0: +0.125 ns) and its hold slack +0.059 ns (+0.026 ns).
+`trig_asap7` was built again from an
+empty build: two of its stage hashes moved (placement, for the kit guides in
+`flow/common/regions.tcl`, and the ECO, for `flow/common/eco.tcl` and
+`flow/common/port_balance.tcl`, which it does not run), and every figure
+repeated release 1.0.
 
 ## Release 1.0
 
 **Release 1.0 is commit b22f7dd, tagged `v1.0`.** One `make -j2 signoff
 NUM_CORES=7 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release` in a fresh clone of that
-commit, from an empty build, gave `SIGNOFF PASS` with the release bars on
-`trig_asap7` and `trig_ihp` (run release-1.0, record in `runs/`). The same run
-passed the project's own checks, wrote the hand-off views of both levels,
-checked them and wrote the port tables. Every recorded figure repeated those
-of run pass-3, and CI passed at the same commit. One later commit adds a test
-to the bench (every block-stamp bit of the event file read at both values), for
-a mutant that the release's IHP sign-off left alive, and CI passed there too
-(commit ebe0170). Later commits change the IHP flow (next section); the
-targets table below is still release 1.0's.
-
-## Towards release 1.1 (main branch, not released)
-
-The main branch places `trig_ihp` by the physical plan's columns: lanes west,
-the window spine and interpolators in the middle, the event file with its
-clock gates in entry tiles east of them, the pair select and qualifiers on its
-read side, the status snapshot beside it, and the mark and output logic at the
-east edge. The flow's parasitic estimates on IHP are fitted to sign-off's
-extraction: on pass-3's guided level the global-route estimate had been up to
-0.954 ns optimistic, and is at most 0.351 ns optimistic with the fitted values
-(physical plan, sections Regions, Estimates and extraction and Unit
-placement; run record `runs/release11.rst`).
-
-The guided level met setup and hold at sign-off's extraction before its ECO,
-and `signoff run signoff/trig_ihp.toml --record` gave `SIGNOFF PASS` on it
-(run record-ihp-1.1, commit b9c5a78: setup +0.066 ns, hold +0.059 ns,
-115.2 mW, IR drop 0.128%). The project's own port check failed there: the
-output registers, behind their own clock gate, were clocked 0.134 ns before
-the mean and six mark registers up to 0.123 ns after it, where the project
-holds them within 0.107 ns. The ECO now balances them
-(`flow/common/port_balance.tcl`, commits 768327c, c780cbd and 9673aaa). On
-the balanced level (run record-ihp-1.1b, commit 9673aaa) sign-off passed again
-(setup +0.112 ns, hold +0.059 ns, 115.4 mW; these are the IHP rows of
-`runs/signoff.csv`), and the port check still fails, by up to 3 ps: eight mark
-registers at +0.107 to +0.110 ns, because the balance delays in fixed steps of
-about 0.11 ns.
-
-**Release 1.1 is not made**: the port check's last 3 ps, a record run of IHP
-after that fix, and the one clean `make -j2 signoff` of both levels with
-`--release` are still to do. `trig_asap7` is unchanged on the main branch
-but for two moved stage hashes (placement, for the kit guides in
-`flow/common/regions.tcl`, whose ASAP7 seeds were compared and are the same,
-and the ECO, for `flow/common/eco.tcl` and its option that ASAP7 does not set);
-it was not built again here. CI passed at commit 9673aaa; the commits after it
-change only documents and `runs/signoff.csv`.
-
-The RTL is frozen at commit f1f56a7, which every pass used unchanged. A later
-RTL change needs a reason from a report, a review or a failing test, written in
-its commit.
+commit, from an empty build, gave `SIGNOFF PASS` with the release bars on both
+levels (run release-1.0, record `runs/release.rst`). A later commit added a
+test to the bench (every block-stamp bit of the event file read at both
+values) for a mutant that the release's IHP sign-off left alive (commit
+ebe0170).
 
 ## Targets and results
 
-Every figure is from run release-1.0 at commit b22f7dd (sign-off or the
-project's own checks, on each level's signed-off ECO database), and repeats
-run pass-3. Slack is `clk_core` at the slow corner with uncertainty and 5%
-derates, and hold is at the fast corner. `signoff/pending` is empty.
+Every figure is from run release-1.1 at commit a071279 (sign-off or the
+project's own checks, on each level's signed-off ECO database); the ASAP7
+figures repeat release 1.0 and the IHP figures run record-ihp-1.1c. Slack is
+`clk_core` at the slow corner with uncertainty and 5% derates, and hold is at
+the fast corner. `signoff/pending` is empty.
 
 | target | ASAP7 | measured | IHP | measured |
 |---|---|---|---|---|
-| core clock, setup | 1.25 GHz | +47.4 ps | 187.5 MHz | +0.125 ns |
-| hold, fast corner | met | +2.8 ps | met | +0.026 ns |
+| core clock, setup | 1.25 GHz | +47.4 ps | 187.5 MHz | +0.113 ns |
+| hold, fast corner | met | +2.8 ps | met | +0.059 ns |
 | cells (buffers and ties aside) | about 46,000 | 26,501 (synthesis) | about 29,000 | 27,569 (synthesis) |
 | latency, input to output register | at most 18, fixed | 15 in every run and mode | same | 15 in every run and mode |
 | throughput | 16 samples a cycle | 16 (bench `workload`) | same | 16 |
-| utilization (first placement) | 58% | 57.1% | 58% | 57.5% |
+| utilization (first placement) | 58% | 57.1% | 58% | 58.3% |
 | outline, die area | 1.2:1, at most 8,085 um2 | 98.5 x 82.1 um, 8,084.6 um2 | 1.2:1, at most 1,046,000 um2 | 1,120.3 x 933.7 um, 1,045,997 um2 |
 | SLVT share | at most 32% | 24.5% | - | - |
-| static IR drop | at most 3% | 1.15% (26.9 mW) | at most 3% | 0.131% (100.9 mW) |
-| port registers from the mean clock | 30 ps | 18.3 ps | 300 ps | 0.094 ns |
-| worst slack at a sample, mark or register port | reported | setup 226.1 ps, hold 7.2 ps | reported | setup 1.393 ns, hold 0.026 ns |
+| static IR drop | at most 3% | 1.15% (26.9 mW) | at most 3% | 0.128% (115.4 mW) |
+| port registers from the mean clock (sign-off) | 30 ps | 18.3 ps | 300 ps | 0.092 ns |
+| port registers from the mean clock (own check, sample and mark ports) | 30 ps | 8 ps | 0.107 ns (the project's) | 0.054 ns |
+| worst slack at a sample, mark or register port | reported | setup 226.1 ps, hold 7.2 ps | reported | setup 1.384 ns, hold 0.070 ns |
 | DRC, LVS | clean | pass, pass | clean | pass, pass |
 
 The ASAP7 cell estimate is 43% above what the RTL needs with `EVENT_DEPTH` at
@@ -104,26 +110,25 @@ the reference model and the self-checking bench (12 runs, every trigger mode
 with and without the slope rule and holdoff, age and overrun-count saturation,
 resets at every phase of a transfer, all passing on both levels; 100% of lines
 and branches; 28 of 30 and 20 of 20 mutants caught on each level, the two
-survivors shown equivalent, where the release's IHP run caught 27 of 30 before
+survivors shown equivalent, where release 1.0's IHP run caught 27 of 30 before
 the stamp test was added; the gate-level runs); the four-state check;
 constraints by mode; both levels from a clean build to a signed-off ECO
-database; the hand-off views, checked in a wrapper against the flat netlist;
-the per-port slack tables; the project's own checks of scan shift, port timing
-and port-register skew, layers and current density, each seen to fail once on
-a spoiled input (`doc/verification.rst`).
+database, `trig_ihp` placed by the physical plan's columns; the hand-off views,
+checked in a wrapper against the flat netlist; the per-port slack tables; the
+project's own checks of scan shift, port timing and port-register skew (with
+every net annotated), layers and current density, each seen to fail once on a
+spoiled input (`doc/verification.rst`).
 
 Open:
 
-* Release 1.1 is not made. The project's port check fails on the balanced
-  IHP level by up to 3 ps (eight mark registers at +0.107 to +0.110 ns against
-  0.107 ns); the balance needs a finer delay step, then an ECO and a
-  `--record` run of IHP, then the clean `--release` run of both levels, its
-  figures in this README and the integration notes (which still give release
-  1.0's IHP figures, the level that is handed off), and the tag.
-* The port balance's own measure (sign-off's SPEF, late arrivals) and the port
-  check's (its own extraction, mid arrivals) differ by up to 0.06 ns, which
-  was not traced; the balance's threshold for late registers (0.045 ns) sits
-  4 ps below the earliest register that it moved on this database.
+* The port balance rests on the recorded IHP placement: its threshold for
+  late registers (0.045 ns) sits 4 ps below the earliest register that it
+  moved, and a different placement needs its figures read again. It can only
+  delay, in steps no finer than one `sg13g2_buf_16`.
+* The project's port check holds the registers of the sample and mark ports
+  only; sign-off's skew check also counts registers such as
+  `u_control_copy/value[3]` (0.092 ns from the mean on IHP, within its
+  0.3 ns).
 * The fitted IHP parasitics still leave the global-route estimate up to
   0.351 ns optimistic on single paths, above the 0.2 ns setup margin, and the
   placement estimate up to 1.46 ns; the ECO, which reads sign-off's own
@@ -131,7 +136,7 @@ Open:
 * On IHP an event-file clock gate is still clocked about 0.8 ns before the
   flops that launch its enable, because the tree builder balances the gated
   flops below it; this is the largest term of those paths.
-* The guided IHP level draws 14% more power than release 1.0 (115.2 against
+* The guided IHP level draws 14% more power than release 1.0 (115.4 against
   100.9 mW, with the same activity), from 35% more wire (2.24 against
   1.66 m).
 * The timing models carry each arc's late table only, so hold through them
