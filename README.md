@@ -58,11 +58,14 @@ What changed since release 1.0, all in the IHP flow and the project's checks:
 `trig_ihp` draws 14% more power than in release 1.0 (115.4 against
 100.9 mW, with the same activity), from 35% more wire; its setup slack is
 +0.113 ns (release 1.0: +0.125 ns) and its hold slack +0.059 ns (+0.026 ns).
-`trig_asap7` was built again from an
-empty build: two of its stage hashes moved (placement, for the kit guides in
-`flow/common/regions.tcl`, and the ECO, for `flow/common/eco.tcl` and
-`flow/common/port_balance.tcl`, which it does not run), and every figure
-repeated release 1.0.
+`trig_asap7` was built again from an empty build: two of its stage hashes
+moved (placement, for the kit guides in `flow/common/regions.tcl`, and the
+ECO, for `flow/common/eco.tcl` and `flow/common/port_balance.tcl`, which it
+does not run), its clock-tree database came out the same file as release
+1.0's, and every figure repeated release 1.0.
+
+The figures on this page are from run release-1.1 at commit a071279; the
+commits after it change only documents.
 
 ## Release 1.0
 
