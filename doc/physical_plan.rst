@@ -58,14 +58,43 @@ pattern and gives a box as a share of the core, and the lane bands are taken
 from the west pins. One register in four is placed in its box as a seed. On
 ASAP7 the global placer then runs incrementally, so it holds the seeds while it
 places everything else and then frees them. We did not use placement regions,
-because the placer treats them as fences whatever their type.
+because the placer treats them as fences whatever their type. The seeds are
+kept under ``SEED_SHARE`` percent of all instances (5 on both levels), because
+holding every register left the first pass no room to converge (GPL-0305). A
+``SEED_SHARE`` of 0 turns the guides off.
+
+A guide is a name pattern, an x range and a y range. A range is a pair of
+shares of the core from its south-west corner (``0.20 0.28``) or one of these
+keywords:
+
+.. list-table::
+   :header-rows: 1
+
+   * - range
+     - span
+   * - ``lane K``
+     - the y band of lane K, the span of its pins on the west edge
+   * - ``lanes K L``
+     - the bands of lanes K to L
+   * - ``strip``
+     - the register strip below lane 0
+   * - ``stage S``
+     - the x span of delay-line stage S, of 16 across the core
+   * - ``tile T N A B``
+     - the T-th of N equal spans from share A to share B
+
+K, L, S and T are expressions over the pattern's groups (``\1``, ``\2``). The
+first guide that matches a register is the one that places it.
 
 On IHP the seeds are held ``FIRM`` through the whole global placement
 (``HOLD_SEEDS``) and freed only for legalization: freed after the first pass,
 as on ASAP7, they did not hold the columns on this kit, where the placer spread
 the lanes along the north edge and pulled the sample delay line into the
-south-west (run pass-3). IHP also reads guides of its own ahead of the common
-ones (``flow/ihp/guides.tcl``, named by ``REGION_GUIDES``):
+south-west (run pass-3). IHP also reads guides of its own
+(``flow/ihp/guides.tcl``, named by ``REGION_GUIDES``). That file sets
+``kit_guides``, which are read ahead of the common guides, and
+``cell_guides``, which place cells that are not registers (the clock gates) and
+seed every cell that they match. The IHP guides place:
 
 * the event file as its entries: 24 tiles of 4 columns by 6 rows, from 50 to
   68% of the width and 22 to 78% of the height, in snake order so that
@@ -135,31 +164,12 @@ branches balanced to that mean (within 30 ps on ASAP7). ``clk_reg`` serves only
 the south strip.
 
 On IHP the output register has a clock gate of its own, and placed by the
-plan's columns at the east edge its branch came out early: the port check
-read its 160 registers 0.134 ns before the mean, beyond its bar of 0.107 ns (run record Release 1.1). The tree builder cannot be told a target
-for one branch, so the ECO, which reads sign-off's extraction, balances it
-(``flow/common/port_balance.tcl``, ``PORT_REGISTER_SKEW``): where every sample
-or mark register below a clock gate is clocked more than 0.05 ns before the
-mean, it puts a buffer of the tree's kind between the gate and its branch, and
-repeats while any such gate is left. The same level's ungated leaves at the
-east edge came out late instead: six mark registers up to 0.123 ns after the
-mean. A buffer cannot speed a register, so where ``PORT_REGISTER_LATE`` is set
-(IHP: 0.045 ns in the ECO's measure) the ECO first clocks each later port
-register from one level higher up its branch, through a new buffer on the net
-that feeds its leaf buffer's driver; that buffer heads a branch of port
-registers only, which the rounds above then delay back towards the mean, at
-most eight registers a buffer (the kit's fanout limit). On the recorded level
-this moved 11 output-side registers. Each new delay buffer is tried as each
-cell of ``PORT_BALANCE_BUFFERS`` and the one that lands its registers nearest
-the mean is kept, where it gains at least 0.01 ns over the tree's
-``sg13g2_buf_16`` and keeps the tree's worst clock slew; a port register that
-is still early after the rounds, on a leaf that it shares with others, gets a
-buffer of its own before its clock pin. On the recorded level the ECO's own
-measure then put every port register within -0.042 to +0.034 ns of the mean,
-and the port check within 0.054 ns (run record Release 1.1, section A finer
-balance). The port check's earlier IHP figures were read with the clock nets
-behind the gates unannotated (same record, section The port check's own
-extraction).
+plan's columns at the east edge its branch came out early. The port check read
+its 160 registers 0.134 ns before the mean, beyond its bar of 0.107 ns (run
+record Release 1.1). The same level's ungated leaves at the east edge came out
+late instead, with six mark registers up to 0.123 ns after the mean. The tree
+builder cannot be told a target for one branch, so the ECO, which reads
+sign-off's extraction, balances the port registers (section Timing ECO).
 
 Every flop is replaced by its scan twin after the floorplan by an odb script
 (``flow/common/scan_flops.tcl``): SDFH on ASAP7, where DFFHQx4 is barred from
@@ -244,24 +254,104 @@ compares them endpoint by endpoint, net by net (by routed length and by
 longest layer) and stage by stage along sign-off's worst paths
 (``flow/common/rc_correlation.tcl``, ``scripts/rc_correlation.py``).
 
+Each run times the database in functional mode at the slow corner, with the
+source of parasitics that ``CORR_MODE`` names, and writes its files to
+``CORR_OUT``. Both estimates start from the kit's layer and wire values, and
+``CORR_RC``, where set, is read after them. That is how a fitted setting is
+judged against the kit's, since the level's ``LAYER_PARASITICS_FILE`` is not
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CORR_MODE``
+     - parasitics
+     - files
+   * - ``placement``
+     - the flow's placement estimate (``set_wire_rc``)
+     - endpoints and nets, and pins where ``CORR_PINS`` is set
+   * - ``grt``
+     - global routing on the database, then the flow's global-route estimate
+       (``set_layer_rc`` per layer)
+     - endpoints and nets, and pins where ``CORR_PINS`` is set
+   * - ``spef``
+     - sign-off's own extraction (``CORR_SPEF``)
+     - endpoints, nets and paths
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``MODE.endpoints``
+     - the pin and setup slack of every ``clk_core`` endpoint
+   * - ``MODE.nets``
+     - for every signal net with one driver and at least one load, its name,
+       wire and total capacitance (F), driver pin and load count, then for
+       rise and fall the driver's arrival and the latest load arrival (s)
+   * - ``MODE.paths``
+     - the pins of the worst path to each of the ``CORR_PATHS`` worst endpoints
+       (200 unless set), with their arrivals
+   * - ``MODE.pins``
+     - the estimate's arrivals at the pins of sign-off's worst paths, read from
+       the ``spef`` run's paths file (``CORR_PINS``)
+
+The endpoint and net files each end with a line ``end N``, where N is the
+number of lines before it. The routed length of every net on each layer comes
+from ``scripts/wire_layers.py``.
+
 On IHP the kit's layer values put the capacitance of long nets too low, most of
-all on Metal5 (0.086 fF/um, against about 0.19 fF/um extracted), and the via
-resistance at 2 ohm where the rules give 20. On the routed pass-3 guided
-database, a weak gate driving a 450 um net read 0.82 ns at global route and
-1.27 ns extracted, and over sign-off's 784 endpoints within 1 ns of failing the
-global-route slack was a median 0.255 ns and at worst 0.954 ns better than
-extracted. Almost all of it was in cell arcs (the drivers' delay into their
-load), not in the wires' own delay. ``flow/ihp/layer_rc.tcl``, the level's
-``LAYER_PARASITICS_FILE``, now sets each layer's capacitance by a fit of the
-extracted wire capacitance to the routed length on each layer (26,385 nets),
-each layer's and cut's resistance from the extraction rules, and the
-placement estimate's capacitance 1.19 times the kit's. The same endpoints then
-read a median 0.067 ns and at worst 0.351 ns optimistic at global route, and
-0.200 ns at the 95th percentile, which the 0.2 ns setup margin covers. On the
-release-1.0 database, placed without guides, the fitted values leave global
-route a median 0.148 ns pessimistic and at worst 0.297 ns optimistic (run
-record Release 1.1, section Estimate against extraction). The ECO and
-``make timing`` use the same file.
+all on Metal5 (0.086 fF/um, against about 0.19 fF/um extracted). They give the
+layers up to 2.5 ohm/um where the extraction rules give 0.44 ohm/um on Metal2
+to Metal5, and the vias 2 ohm where the rules give 20. On the routed guided
+database of run pass-3 (commit 185e36b), a weak gate driving a 450 um net read
+0.82 ns at global route and 1.27 ns extracted, and over sign-off's 784
+endpoints within 1 ns of failing the global-route slack was a median 0.255 ns
+and at worst 0.954 ns better than extracted (run record Release 1.1, section
+Estimate against extraction). Almost all of it was in cell arcs (the drivers'
+delay into their load), not in the wires' own delay.
+
+``flow/ihp/layer_rc.tcl``, the level's ``LAYER_PARASITICS_FILE``, now sets
+each layer's capacitance by a least-squares fit of each routed net's extracted
+wire capacitance to its routed length on each layer (26,385 nets), and each
+layer's and cut's resistance from the extraction rules. Placement has no
+layers, so its one signal wire value keeps the kit's resistance, and its
+capacitance is raised by 1.19, the ratio of extracted to estimated wire
+capacitance over the nets of 100 um and more. Metal1, the top vias and the
+clock wire keep the kit's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IHP estimate
+     - resistance
+     - capacitance
+   * - Metal2
+     - 0.44 ohm/um
+     - 0.149 fF/um
+   * - Metal3
+     - 0.44 ohm/um
+     - 0.175 fF/um
+   * - Metal4
+     - 0.44 ohm/um
+     - 0.196 fF/um
+   * - Metal5
+     - 0.44 ohm/um
+     - 0.193 fF/um
+   * - Via1 to Via4
+     - 20 ohm a cut
+     -
+   * - placement signal wire
+     - 2.07259 ohm/um (the kit's)
+     - 0.206 fF/um
+
+With these values the global-route estimate's long-net wire delay is within
+3 ps (median) of the extracted one. The same 784 endpoints then read a median
+0.067 ns and at worst 0.351 ns optimistic at global route, and 0.200 ns at the
+95th percentile, which the 0.2 ns setup margin covers. On the release-1.0
+database, placed without guides, the fitted values leave global route a median
+0.148 ns pessimistic and at worst 0.297 ns optimistic (same record). The ECO
+and ``make timing`` use the same file.
 
 ASAP7 keeps the kit's values. Measured the same way on its release-1.0
 database, over the 63 endpoints within 150 ps of failing at sign-off, its
@@ -279,9 +369,9 @@ the hold misses by delay cells, moves only new and resized cells, and reroutes
 only the nets whose pins changed. The nets that it changes are estimated from
 placement, which was 70 ps optimistic on one resized net in pass-1, so its
 setup margin is 0.1 ns on IHP and 5 ps on ASAP7. On IHP it first balances the
-port registers behind an early clock gate (section Clocks and scan). An ECO
-that finds nothing to repair leaves the database as it was, apart from fill,
-and starts no detailed routing.
+port registers to the mean clock arrival (below). An ECO that finds nothing to
+repair leaves the database as it was, apart from fill, and starts no detailed
+routing.
 
 On ASAP7 the ECO's detailed routing re-checks the whole die in every pass, about
 17 minutes each, and in its third pass it can rip up a net that it was not
@@ -290,6 +380,76 @@ asked to route and then find a pin of that net without access point
 rerouted from the start, and ``ECO_NEIGHBOUR_HALO`` can add the nets of every
 cell near a changed one (run pass-2). Both are empty for the current placement,
 whose pins differ from pass-2's.
+
+Port balance
+------------
+
+The project's port check holds the sample and mark registers near the mean
+clock arrival at the ``clk_core`` registers, and on IHP the tree leaves some of
+them early or late (section Clocks and scan). The ECO balances them (``flow/common/port_balance.tcl``) where
+``PORT_REGISTER_SKEW`` is set, after it has read sign-off's SPEF, applied the
+flow's SDC to the built tree and started incremental global routing, and
+before its own repair. The balance measures late arrivals at the slow corner,
+and every ``clk_core`` register counts in the mean. It works in three steps:
+
+#. Late registers. A buffer cannot speed a register, so where
+   ``PORT_REGISTER_LATE`` is set the ECO first clocks each later port register
+   from one level higher up its branch, through a new buffer of the tree's kind
+   on the net that feeds its leaf buffer's driver. That buffer heads a branch
+   of port registers only, which the next step then delays back towards the
+   mean, at most eight registers a buffer (the kit's fanout limit). On the
+   recorded level this moved 11 output-side registers.
+#. Early branches. For every sample or mark register clocked more than
+   ``PORT_REGISTER_SKEW`` before the mean, the ECO finds the clock gate that
+   its branch starts from. Where every port register below that gate is early,
+   it puts a buffer of the tree's kind between the gate and its whole branch.
+   This is repeated for up to three rounds, until no such gate is left.
+#. Early leaves. A port register that is still early after the rounds, on a
+   leaf that it shares with registers that are not early (the ungated tree),
+   gets a buffer of its own before its clock pin, one for each leaf net. A
+   buffer higher up would move the other registers too.
+
+One buffer of the tree's kind delays a short branch by about 0.11 ns on IHP, as
+much as the port check allows (run record-ihp-1.1b). Each new delay buffer of
+the last two steps is therefore tried as each cell of ``PORT_BALANCE_BUFFERS``
+and scored by the largest distance from the mean among the port registers below
+it. A cell that gives any of them a clock slew above the worst ``clk_core``
+register clock slew before the balance is not taken. Of the others, the one
+that lands its registers nearest the mean is kept where it gains at least
+``PORT_BALANCE_GAIN`` over the tree's kind. We ask for that gain because on the
+first try a weak cell at the head of a large branch gained 4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - IHP
+     - use
+   * - ``PORT_REGISTER_SKEW``
+     - 0.05 ns
+     - runs the balance, and marks a port register early when it is clocked
+       more than this before the mean
+   * - ``PORT_REGISTER_LATE``
+     - 0.045 ns in the ECO's measure
+     - moves a port register one level up when it is clocked more than this
+       after the mean
+   * - ``PORT_BALANCE_BUFFER``
+     - ``sg13g2_buf_16`` (default)
+     - the tree's kind of buffer
+   * - ``PORT_BALANCE_BUFFERS``
+     - ``sg13g2_buf_16``, ``_8``, ``_4``, ``_2``, ``_1``
+     - the cells tried for each new delay buffer, or the tree's kind alone
+       where empty
+   * - ``PORT_BALANCE_GAIN``
+     - 0.01 ns (default)
+     - the gain over the tree's kind that another cell needs to be kept
+
+On the recorded level the ECO's own measure then put every port register within
+-0.042 to +0.034 ns of the mean, and the port check within 0.054 ns (run record
+Release 1.1, section A finer balance). The port check times with its own
+extraction and judges the result. Its earlier IHP figures were read with the
+clock nets behind the gates unannotated (same record, section The port check's
+own extraction).
 
 Unit placement
 ==============

@@ -1,29 +1,8 @@
 # Port registers balanced to the mean clock arrival, in the ECO
-#
-# Sourced by flow/common/eco.tcl where PORT_REGISTER_SKEW (ns) is set, with
-# sign-off's SPEF read, the flow's SDC against the built tree and incremental
-# global routing started. Port budgets count from the mean clock arrival at
-# the clk_core registers, and the project's port check holds the sample and
-# mark registers near it. On the guided IHP level the output register sits
-# behind its own clock gate, whose branch the tree builder leaves about 0.1 ns
-# early (run record Release 1.1). This finds, for every sample or mark register
-# clocked more than PORT_REGISTER_SKEW before the mean (late arrivals at the
-# slow corner, every clk_core register in the mean), the clock gate that its
-# branch starts from, and where every port register below that gate is early,
-# puts a buffer of the tree's kind between the gate and its whole branch, up
-# to three rounds, until no such gate is left. Where PORT_BALANCE_BUFFERS
-# lists cells, each new buffer is then tried as each of them, and the one that
-# lands its branch's port registers nearest the mean is kept: one buffer of the
-# tree's kind delays a short branch by about 0.11 ns on IHP, as much as the
-# port check allows (record-ihp-1.1b). Late registers are first
-# moved up the tree where PORT_REGISTER_LATE is set (below). Early ones on the
-# ungated tree get a buffer of their own before their clock pins (last), since
-# a buffer higher up would move other registers too.
-# The project's port check, with its own extraction, judges the result.
 
 namespace eval port_balance {}
 
-# The clock pin of a register
+# Register clock pin
 proc port_balance::clock_pin {cell} {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin is_register_clock]} { return $pin }
@@ -31,14 +10,12 @@ proc port_balance::clock_pin {cell} {
   return ""
 }
 
-# Late arrival at the slow corner, in ns
+# Slow-corner late arrival
 proc port_balance::arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-# The first driver up the clock net of a pin that is not a buffer or an
-# inverter (a clock gate, or none at the clock port): its instance and the net
-# that it drives, as OpenSTA objects
+# Clock source above a pin
 proc port_balance::source {pin} {
   set net [get_nets -of_objects $pin]
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -46,7 +23,7 @@ proc port_balance::source {pin} {
     if {[llength $driver] != 1} { return "" }
     set cell [get_cells -of_objects $driver]
     if {![regexp {_(buf|inv)_\d+$} [get_property $cell ref_name]]} { return [list $cell $net] }
-    # A buffer that the late registers were moved to heads a branch of its own
+    # A buffer that late registers were moved to heads a branch of its own
     if {[string match port_balance_up_* [get_full_name $cell]]} { return [list $cell $net] }
     set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
     if {[llength $input] != 1} { return "" }
@@ -55,6 +32,7 @@ proc port_balance::source {pin} {
   return ""
 }
 
+# Mean arrival and port skews
 proc port_balance::measure {} {
   set sum 0.0
   set count 0
@@ -75,13 +53,11 @@ proc port_balance::measure {} {
   return [list $mean $skews]
 }
 
-# The cell for a new delay buffer: each of PORT_BALANCE_BUFFERS in turn, scored
-# by the largest distance from the mean among the port registers below it
-# (late arrivals, as above). A cell that gives any of them a clock slew above
-# the worst clk_core register clock slew before the balance is not taken.
+# Clock slew at a pin
 proc port_balance::slew {pin} {
   return [get_property $pin slew_max_rise]
 }
+# Delay buffer cell choice
 proc port_balance::choose {buffer_name names} {
   if {![info exists ::env(PORT_BALANCE_BUFFERS)] || $::env(PORT_BALANCE_BUFFERS) eq ""} {
     return $port_balance::buffer
@@ -103,9 +79,7 @@ proc port_balance::choose {buffer_name names} {
     if {$taken && ($best eq "" || $score < [lindex $best 1])} { set best [list $master $score] }
     if {$taken && $master eq $port_balance::buffer} { set tree [list $master $score] }
   }
-  # The tree's kind stays unless another cell lands the registers at least
-  # PORT_BALANCE_GAIN (default 0.01 ns) nearer the mean: a weak cell at the
-  # head of a large branch gained 4 ps on the first try.
+  # Gain over the tree's kind
   set gain [expr {[info exists ::env(PORT_BALANCE_GAIN)] ? $::env(PORT_BALANCE_GAIN) : 0.01}]
   if {[info exists tree] && ($best eq "" || [lindex $best 1] > [lindex $tree 1] - $gain)} { set best $tree }
   if {$best eq ""} { set best [list $port_balance::buffer 0] }
@@ -113,6 +87,7 @@ proc port_balance::choose {buffer_name names} {
   return [lindex $best 0]
 }
 
+# Limits and worst clock slew
 set port_balance::limit $::env(PORT_REGISTER_SKEW)
 set port_balance::buffer sg13g2_buf_16
 if {[info exists ::env(PORT_BALANCE_BUFFER)]} { set port_balance::buffer $::env(PORT_BALANCE_BUFFER) }
@@ -122,12 +97,9 @@ foreach cell [all_registers -clock clk_core -cells] {
   if {$pin ne ""} { set port_balance::slew_limit [expr {max($port_balance::slew_limit, [port_balance::slew $pin])}] }
 }
 puts [format "PORT BALANCE worst clk_core register clock slew before: %.3f ns" $port_balance::slew_limit]
-# Late port registers first, where PORT_REGISTER_LATE (ns) is set: a buffer
-# cannot speed them, so each one later than that is clocked from one level
-# higher up its branch, by a new buffer of the tree's kind on the net that
-# feeds its leaf buffer's driver. Up to eight registers that share that net
-# share a new buffer, which then heads a branch of port registers only, so the
-# rounds below can delay it back towards the mean.
+# Late port registers, one level up
+# A buffer cannot speed a register, so a late one is clocked from higher up its
+# branch and the rounds below delay it back towards the mean.
 if {[info exists ::env(PORT_REGISTER_LATE)] && $::env(PORT_REGISTER_LATE) ne ""} {
   lassign [port_balance::measure] mean skews
   set block [ord::get_db_block]
@@ -154,7 +126,7 @@ if {[info exists ::env(PORT_REGISTER_LATE)] && $::env(PORT_REGISTER_LATE) ne ""}
     if {$grand eq ""} continue
     dict lappend groups [$grand getName] [list $iterm $skew]
   }
-  # At most eight registers a new buffer: the kit's fanout limit, as in the tree
+  # At most eight registers a new buffer, the kit's fanout limit
   set chunks {}
   dict for {grand_name members} $groups {
     for {set first 0} {$first < [llength $members]} {incr first 8} {
@@ -190,9 +162,10 @@ if {[info exists ::env(PORT_REGISTER_LATE)] && $::env(PORT_REGISTER_LATE) ne ""}
   if {!$count} { puts "PORT BALANCE   no port register later than $::env(PORT_REGISTER_LATE) ns" }
 }
 
+# Early branches, up to three rounds
 for {set round 1} {$round <= 3} {incr round} {
   lassign [port_balance::measure] mean skews
-  # Port registers by the source of their clock branch
+  # Port registers by clock source
   set sources [dict create]
   set members [dict create]
   set nets [dict create]
@@ -230,10 +203,9 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
-# Early port registers that no branch buffer reached, because their clock
-# source also clocks port registers that are not early (the ungated tree): a
-# buffer of their own before their clock pins, one for each leaf net, its cell
-# chosen as above. Only those registers move.
+# Early port registers on mixed leaves
+# Their source also clocks registers that are not early, so they get a buffer of
+# their own before the clock pins, one for each leaf net.
 lassign [port_balance::measure] mean skews
 set leaves [dict create]
 dict for {name entry} $skews {
@@ -254,6 +226,7 @@ dict for {leaf names} $leaves {
           [llength $names] $leaf [join [lmap name $names { format %+.3f [lindex [dict get $skews $name] 1] }] " "] $chosen]
 }
 
+# Result
 lassign [port_balance::measure] mean skews
 set skew_values [lmap {name entry} $skews { lindex $entry 1 }]
 puts [format "PORT BALANCE after: mean clk_core arrival %.3f ns, port registers %+.3f to %+.3f ns" \

@@ -1,26 +1,6 @@
-# Parasitic correlation: one estimate against sign-off's extraction
-#
-# Times one database in functional mode at the slow corner with one source of
-# parasitics and writes what the comparison (scripts/rc_correlation.py) needs:
-#   CORR_MODE placement  the flow's placement estimate (set_wire_rc)
-#   CORR_MODE grt        global routing on the database, then the flow's
-#                        global-route estimate (set_layer_rc per layer)
-#   CORR_MODE spef       sign-off's own extraction, CORR_SPEF
-# The flow's layer and wire RC come from the platform, and CORR_RC, when set,
-# is sourced after it: that is how a calibrated setting is judged against the
-# kit's.
-#
-# Files written to CORR_OUT:
-#   MODE.endpoints  every clk_core endpoint: pin and setup slack
-#   MODE.nets       every signal net with a driver: name, wire and total
-#                   capacitance (F), driver pin, driver arrival and the
-#                   latest load arrival (rise and fall, s)
-# Each of these ends with a line 'end N', N the lines before it.
-#   MODE.paths      the pins of the worst path to each of the CORR_PATHS worst
-#                   endpoints (spef mode), with their arrivals
-# The routed length of every net on each layer comes from
-# scripts/wire_layers.py.
+# Parasitic correlation, timed with one source of parasitics
 
+# Database
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CORR_ODB)
@@ -30,7 +10,8 @@ file mkdir $out_dir
 set block [ord::get_db_block]
 
 if {$mode eq "spef"} {
-  # Sign-off's SPEF names hierarchy with '|' and keeps '/' escaped in names
+  # Sign-off's SPEF names hierarchy with '|' and keeps '/' escaped in names,
+  # so the escapes are dropped here and the divider is '|' while it is read.
   foreach object [concat [$block getInsts] [$block getNets]] {
     if {[regsub -all {\\/} [$object getName] / plain]} { $object rename $plain }
   }
@@ -41,12 +22,14 @@ if {$mode eq "spef"} {
 set ::clock_tree_built 1
 read_sdc $::env(CORR_SDC)
 set_propagated_clock [all_clocks]
-# The kit's layer RC, then CORR_RC where set (a level's own setting under
-# judgement); the level's LAYER_PARASITICS_FILE is not read here
+# Kit's RC, then CORR_RC
+# The level's LAYER_PARASITICS_FILE is not read, so a fitted setting is judged
+# only through CORR_RC.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CORR_RC)] && $::env(CORR_RC) ne ""} {
   source $::env(CORR_RC)
 }
+# Estimate by mode
 switch $mode {
   placement { estimate_parasitics -placement }
   grt {
@@ -74,7 +57,7 @@ utl::info FLW 950 "Correlation $mode: [llength $ends] endpoints."
 
 # Nets
 proc arrival {pin rf} {
-  # Ports carry no arrival property: their paths show them unmatched
+  # Ports carry no arrival property, so their paths show them unmatched
   if {[catch {get_property $pin arrival_max_$rf} value]} { return NA }
   if {$value eq "" || abs($value) > 1e3} { return NA }
   return $value
@@ -106,12 +89,12 @@ puts $file "end $count"
 close $file
 utl::info FLW 951 "Correlation $mode: $count nets."
 
-# Worst paths, pin by pin, and each pin's arrivals in this mode
+# Worst paths, pin by pin
 if {$mode eq "spef"} {
   set file [open $out_dir/$mode.paths w]
   set limit [expr {[info exists ::env(CORR_PATHS)] ? $::env(CORR_PATHS) : 200}]
-  # Path ends found before the net queries do not survive them, and the
-  # points of a path do not survive a pin query: names first, arrivals after
+  # Path ends found before the net queries do not survive them, and the points
+  # of a path do not survive a pin query, so names come first and arrivals after.
   set points {}
   foreach path [find_timing_paths -path_delay max -scenes slow -path_group clk_core \
                   -group_path_count $limit -endpoint_path_count 1] {
@@ -135,7 +118,7 @@ if {$mode eq "spef"} {
   }
   close $file
 } elseif {[info exists ::env(CORR_PINS)] && $::env(CORR_PINS) ne ""} {
-  # Arrivals at the pins of sign-off's worst paths
+  # Sign-off's worst-path pins
   set in [open $::env(CORR_PINS)]
   set file [open $out_dir/$mode.pins w]
   while {[gets $in line] >= 0} {

@@ -1,34 +1,12 @@
-# Region guides
-#
-# Registers found by name get a seed in their region before global placement,
-# and the placer runs with -incremental: it places the other cells around the
-# seeds with these held, then frees all of them. With HOLD_SEEDS set the seeds
-# stay FIRM through the whole global placement instead and are freed for
-# legalization. Either way the guides are soft. An OpenROAD region would be a
-# fence to the placer, whatever its type. Holding every register left the
-# first pass no room to converge (GPL-0305). A SEED_SHARE of 0 turns the
-# guides off.
-#
-# A guide is a name pattern, an x range and a y range, as shares of the core
-# from its south-west corner. In place of a range:
-#   lane K         the y band of lane K, the span of its pins on the west edge
-#   lanes K L      the bands of lanes K to L
-#   strip          the register strip below lane 0
-#   stage S        the x span of delay-line stage S, of 16 across the core
-#   tile T N A B   the T-th of N equal spans from share A to share B
-# K, L, S and T are expressions over the pattern's groups (\1, \2). Bits 160
-# and up of a delay stage carry lane 0's previous sample. The first guide that
-# matches a register is its own.
-#
-# REGION_GUIDES, where set, names a kit's file that sets kit_guides, read ahead
-# of the common guides, and cell_guides: these place cells that are not
-# registers (clock gates) and seed every cell that they match.
+# Region guides, seeded before global placement
 
 if {$::env(SEED_SHARE) == 0} {
   utl::info FLW 920 "Region guides: off."
   return
 }
 
+# Common guides
+# Bits 160 and up of a delay stage carry lane 0's previous sample, hence %160.
 set guides {
   {^u_front/u_input/data\\\[(\d+)\\\]}                     {stage 0}         {lane \1/10}
   {^u_front/u_stage(\d)_samples/data\\\[(\d+)\\\]}         {stage \1}        {lane \2%160/10}
@@ -57,6 +35,7 @@ set guides {
   {^u_(core|reg)_reset_sync/}                                {0.45 0.55}       strip
 }
 
+# Kit guides first
 set kit_guides {}
 set cell_guides {}
 if {[info exists ::env(REGION_GUIDES)] && $::env(REGION_GUIDES) ne ""} {
@@ -64,12 +43,13 @@ if {[info exists ::env(REGION_GUIDES)] && $::env(REGION_GUIDES) ne ""} {
   set guides [concat $kit_guides $guides]
 }
 
+# Core box
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
 
-# Lane bands from the west pins
+# Lane bands from west pins
 set lane_bits 10
 set lanes 16
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -87,6 +67,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 set strip [list [$core yMin] [lindex $band(0) 0]]
 
+# Guide range to a span
 proc guide_span {spec groups low size} {
   upvar band band strip strip
   set spec [string map [list \\1 [lindex $groups 0] \\2 [lindex $groups 1] \\3 [lindex $groups 2]] $spec]
@@ -141,8 +122,9 @@ if {[llength $cell_guides]} {
   }
 }
 
-# Seeds: one register in every few, so that the held cells stay under
-# SEED_SHARE percent of all and the first pass can spread the rest
+# Seeds, one register in every few
+# The held cells stay under SEED_SHARE percent of all, so the first pass has
+# room to spread the rest.
 set instances [llength [$block getInsts]]
 set every [expr {max(1, int(ceil([llength $guided] / ($instances * $::env(SEED_SHARE) / 100.0))))}]
 expr {srand(7)}
@@ -163,9 +145,10 @@ foreach entry [concat $guided $cells] {
   incr seeded
 }
 
-# Seeds either start an incremental placement, which frees them, or are held
-# FIRM through the whole global placement where HOLD_SEEDS is 1, and set free
-# again after it (flow/common/scan_chains.tcl)
+# Held seeds or incremental placement
+# With HOLD_SEEDS the seeds stay FIRM through global placement, because freed
+# after the first pass they did not hold IHP's columns. They are set free again
+# in flow/common/scan_chains.tcl.
 if {[info exists ::env(HOLD_SEEDS)] && $::env(HOLD_SEEDS)} {
   foreach inst $::region_seeds { $inst setPlacementStatus FIRM }
 } else {
