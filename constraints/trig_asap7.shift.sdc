@@ -6,10 +6,6 @@ create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 24 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Mode
-# Shift mode holds the scan enable asserted.
-set_case_analysis 1 [get_ports scan_en]
-
 # Variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
@@ -54,6 +50,16 @@ set_input_delay {*}$reg_outside -max 3000 [get_ports scan_in[7]]
 set_input_delay {*}$reg_outside -min 0 [get_ports scan_in[7]]
 set_output_delay {*}$reg_outside -max 3000 [get_ports scan_out[7]]
 set_output_delay {*}$reg_outside -min 0 [get_ports scan_out[7]]
+
+# Scan enable
+# The tester drives scan_en from a register on the shift clocks, as it does
+# scan_in, so it takes the scan ports' 30% of the shift period. It is left free
+# here, so that its tree to every scan flop and clock gate, and the last shift
+# before a capture, are timed on both clocks.
+set_input_delay {*}$core_outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$reg_outside -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
 
 # Crossings
 # clk_core and clk_reg are asynchronous. Every path between them goes through a

@@ -125,7 +125,7 @@ Ports
      - 1
      - both
      - south, east end
-     - scan shift enable; also opens every clock gate
+     - scan shift enable, launched on the shift clocks; also opens every clock gate
    * - ``scan_in``
      - in
      - 8

@@ -196,8 +196,11 @@ by the faster period with ``set_max_delay -ignore_clock_latency`` and has no
 hold check: with that bound, data held by a handshake settles a cycle before
 the synchronized request that qualifies it arrives. The reset pins are bounded
 by the period of the clock that samples them. The flow reads a third SDC that
-leaves ``scan_en`` free, so that hold repair also covers the shift paths, while
-sign-off holds ``scan_en`` by case analysis in each mode.
+leaves ``scan_en`` free, so that hold repair also covers the shift paths. It
+times ``scan_en`` as an input of each clock, into that clock's flops only. Sign-off
+holds ``scan_en`` at 0 by case analysis in ``func`` and leaves it free in
+``shift``, where it is timed on both clocks (specification, section Clocking and
+test).
 
 Repair margins and routing
 ==========================

@@ -560,5 +560,10 @@ event file entry. Their test enable is ``scan_en``.
 Full scan uses eight chains, seven on ``clk_core`` and one on ``clk_reg``,
 stitched by location after placement, one clock group (the flops behind one
 clock gate, or the ungated ones) after another, with no chain ending on a
-synchronizer's first stage. In mode ``shift``, ``scan_en`` is high and both clocks run at the
-shift period (10 ns on ASAP7, 40 ns on IHP). Capture is timed in mode ``func``.
+synchronizer's first stage. Mode ``func`` holds ``scan_en`` at 0 and times capture at the
+functional periods. Mode ``shift`` runs both clocks at the shift period (10 ns on ASAP7,
+40 ns on IHP) and leaves ``scan_en`` free, so it times shifting, a capture at the shift
+clock and ``scan_en`` itself: its path from the port to every scan flop's scan enable and
+every clock gate's test enable, on both clocks. The tester drives ``scan_en`` from a
+register on the shift clocks, as it drives ``scan_in``, so it gets the scan ports' input
+delay of 30% of the shift period (3 ns on ASAP7, 12 ns on IHP) and a minimum of 0.

@@ -103,4 +103,5 @@ def main():
     print(f"unit_placement: {total} cells, {len(rows)} units, wrote {output}")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -80,6 +80,12 @@ name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 
+# The scan enable comes from the tester on the shift clocks, like scan_in
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]

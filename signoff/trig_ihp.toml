@@ -102,6 +102,12 @@ name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 12.0]
 
+# The scan enable comes from the tester on the shift clocks, like scan_in
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]

@@ -38,6 +38,7 @@ set guides {
 # Kit guides first
 set kit_guides {}
 set cell_guides {}
+set seed_all {}
 if {[info exists ::env(REGION_GUIDES)] && $::env(REGION_GUIDES) ne ""} {
   source $::env(REGION_GUIDES)
   set guides [concat $kit_guides $guides]
@@ -95,13 +96,19 @@ proc guide_span {spec groups low size} {
 
 # Registers by guide
 set guided {}
+set whole {}
 foreach cell [all_registers -cells] {
   set inst [sta::sta_to_db_inst $cell]
   set name [$inst getName]
   foreach {pattern x_spec y_spec} $guides {
     set found [regexp -inline $pattern $name]
     if {[llength $found]} {
-      lappend guided [list $inst [lrange $found 1 end] $x_spec $y_spec]
+      set entry [list $inst [lrange $found 1 end] $x_spec $y_spec]
+      set all 0
+      foreach seed_pattern $seed_all {
+        if {[regexp $seed_pattern $name]} { set all 1 }
+      }
+      if {$all} { lappend whole $entry } else { lappend guided $entry }
       break
     }
   }
@@ -125,8 +132,10 @@ if {[llength $cell_guides]} {
 # Seeds, one register in every few
 # The held cells stay under SEED_SHARE percent of all, so the first pass has
 # room to spread the rest.
+# Registers that seed_all names are every one seeded, on top of that share.
 set instances [llength [$block getInsts]]
-set every [expr {max(1, int(ceil([llength $guided] / ($instances * $::env(SEED_SHARE) / 100.0))))}]
+set share [expr {$instances * $::env(SEED_SHARE) / 100.0}]
+set every [expr {max(1, int(ceil(([llength $guided] + [llength $whole]) / $share)))}]
 expr {srand(7)}
 set ::region_seeds {}
 set seeded 0
@@ -145,6 +154,36 @@ foreach entry [concat $guided $cells] {
   incr seeded
 }
 
+# Whole groups on a grid
+# Each box's registers are spread evenly over it in name order, because held
+# at random places they overlapped and kept the placer's overflow above its
+# target until it diverged.
+set boxes [dict create]
+foreach entry $whole {
+  lassign $entry inst groups x_spec y_spec
+  set box [concat [guide_span $x_spec $groups [$core xMin] $core_width] \
+                  [guide_span $y_spec $groups [$core yMin] $core_height]]
+  dict lappend boxes $box [list [$inst getName] $inst]
+}
+dict for {box members} $boxes {
+  lassign $box x_low x_high y_low y_high
+  set count [llength $members]
+  set rows [expr {max(1, int(ceil(sqrt($count * ($y_high - $y_low) / double($x_high - $x_low)))))}]
+  set columns [expr {int(ceil($count / double($rows)))}]
+  set index 0
+  foreach member [lsort -dictionary -index 0 $members] {
+    set inst [lindex $member 1]
+    set master [$inst getMaster]
+    set x [expr {$x_low + ($index % $columns + 0.5) * ($x_high - $x_low) / $columns - [$master getWidth] / 2.0}]
+    set y [expr {$y_low + ($index / $columns + 0.5) * ($y_high - $y_low) / $rows - [$master getHeight] / 2.0}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    lappend ::region_seeds $inst
+    incr seeded
+    incr index
+  }
+}
+
 # Held seeds or incremental placement
 # With HOLD_SEEDS the seeds stay FIRM through global placement, because freed
 # after the first pass they did not hold IHP's columns. They are set free again
@@ -154,4 +193,4 @@ if {[info exists ::env(HOLD_SEEDS)] && $::env(HOLD_SEEDS)} {
 } else {
   set ::env(GLOBAL_PLACEMENT_ARGS) [concat [env_var_or_empty GLOBAL_PLACEMENT_ARGS] -incremental]
 }
-utl::info FLW 921 "Region guides: [llength $guided] registers guided, $seeded seeded (one in $every, and [llength $cells] other cells)."
+utl::info FLW 921 "Region guides: [expr {[llength $guided] + [llength $whole]}] registers guided, $seeded seeded (one in $every, [llength $whole] registers and [llength $cells] other cells whole)."

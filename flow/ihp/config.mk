@@ -71,6 +71,18 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/common/scan_chains.tcl
 # Liberty's fanout limit of 8 binds the tree as well.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+# Eight flops of a delay-line stage, 160 in a column 70 um wide and the core
+# tall, lie up to about 85 um apart, so leaf clusters may span 100 um.
+export CTS_CLUSTER_DIAMETER   = 100
+# The tree builder's own choice, sg13g2_buf_16 throughout with dummy loads for
+# balance, drew 36.8 mW of the clock group on the release-1.1 placement (typical
+# corner, default activity); sg13g2_buf_8 alone without dummy loads drew 20.3 mW
+# with the worst clock-pin slew at 0.133 ns, under sign-off's 0.15 ns
+# (run record Release 1.2). CTS_ARGS replaces the stock flags, so all are here.
+export CTS_BUF_LIST           = sg13g2_buf_8
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC               = $(FLOW_ROOT)/constraints/trig_ihp.flow.sdc
@@ -94,25 +106,16 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # covers that.
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN  = 0.02
-# The output register's clock gate heads a branch that the tree leaves early:
-# placed by the plan's columns, the port check read its 160 registers
-# 0.134 ns before the mean, beyond its 0.107 ns (before its fix; sign-off's
-# SPEF put them 0.127 to 0.086 ns early, late arrivals). The ECO delays
-# such a branch until its port registers lie within 0.05 ns of the mean
-# (flow/common/port_balance.tcl, run record Release 1.1).
+# Port registers balanced to the mean clock arrival where the tree leaves them
+# off it (section Timing ECO of the physical plan). With the delay line in its
+# columns and a tree of sg13g2_buf_8, every sample and mark register lay within
+# -0.036 to +0.009 ns of the mean at global route (run record Release 1.2), so
+# the balance is a fallback. It acts on registers more than 0.05 ns off the
+# mean, early or late: half the port check's 0.107 ns bar, the other half left
+# to the difference between the ECO's measure and the port check's extraction.
 export PORT_REGISTER_SKEW = 0.05
-# Six mark registers on ungated leaves were clocked up to 0.123 ns late at the
-# port check (as read before its fix of commit a5893df, which left the clock
-# nets behind the gates unannotated); in the ECO's own measure the output
-# side's ungated registers read +0.046 to +0.075 ns and the inputs at most
-# +0.035 ns. Those later than 0.045 ns are clocked from one level higher up
-# the tree, then delayed back.
-export PORT_REGISTER_LATE = 0.045
-# A buffer of the tree's kind (sg13g2_buf_16) delays a short branch by about
-# 0.11 ns, so each new balance buffer is tried as each of these cells, and
-# the one that lands its registers nearest the mean is kept where it gains at
-# least 0.01 ns over the tree's kind (PORT_BALANCE_GAIN). Port registers
-# still early after the branch rounds (the sample input's valid register read
-# -0.112 ns at sign-off, record-ihp-1.1b) get a buffer of their own before
-# their clock pins.
+export PORT_REGISTER_LATE = 0.05
+# New balance buffers start as the tree's own cell and are tried as each of
+# these, the one nearest the mean kept where it gains PORT_BALANCE_GAIN.
+export PORT_BALANCE_BUFFER  = sg13g2_buf_8
 export PORT_BALANCE_BUFFERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1

@@ -22,4 +22,17 @@ set kit_guides [list \
 set cell_guides [list \
   {^u_event_file/g_entry\\\[(\d+)\\\]\.u_gate/} \
     [list tile $event_x 4 0.50 0.68] {tile \1/4 6 0.22 0.78} \
+  {^u_front/u_stage(\d)_samples/u_gate/} {stage \1} {0.45 0.55} \
+  {^u_sample_delay/g_stage\\\[(\d+)\\\]\.u_gate/} {stage \1+4} {0.45 0.55} \
+  {^u_output_stage/u_gate/} {stage 15} {0.45 0.55} \
 ]
+
+# Whole groups held
+# Every register of the sample delay line and the output register is held, not
+# one in four: with one in four held, the rest of each delay stage drifted up to
+# half the core east of its column, and its clock branch with it. These are
+# pure shift registers, so holding them constrains no other logic.
+set seed_all {
+  {^u_sample_delay/}
+  {^u_output_stage/smp_out_data\\\[}
+}
