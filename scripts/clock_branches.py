@@ -1,6 +1,9 @@
 # Clock tree of one clock by branch: each clock gate's branch and the free tree
 #
-# openroad -python -exit scripts/clock_branches.py DATABASE CLOCK OUTPUT
+# openroad -python -exit scripts/clock_branches.py DATABASE CLOCK OUTPUT [INSTANCES.tsv]
+# With sign-off's power/instances.tsv, each branch also gets the power of its
+# tree cells (the gate that heads it included).
+import csv
 import os
 import re
 import sys
@@ -8,9 +11,16 @@ from collections import Counter
 
 import odb
 
-if len(sys.argv) != 4:
-    sys.exit("usage: clock_branches.py DATABASE CLOCK OUTPUT")
-database, clock, output = sys.argv[1:]
+if len(sys.argv) not in (4, 5):
+    sys.exit("usage: clock_branches.py DATABASE CLOCK OUTPUT [INSTANCES.tsv]")
+database, clock, output = sys.argv[1:4]
+power = {}
+if len(sys.argv) == 5:
+    with open(sys.argv[4]) as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            power[row["instance"].replace("\\", "")] = float(row["total_w"])
+    if not power:
+        sys.exit(f"clock_branches: {sys.argv[4]} has no instance")
 if not os.path.isfile(database):
     sys.exit(f"clock_branches: {database} is missing")
 db = odb.dbDatabase.create()
@@ -79,7 +89,7 @@ while stack:
         continue
     seen.add(net.getId())
     entry = branches.setdefault(branch, {"sinks": [], "cells": Counter(), "length": 0.0, "kind": set(),
-                                         "depths": [], "gate": None})
+                                         "depths": [], "gate": None, "power": 0.0})
     length, kind = net_length(net)
     entry["length"] += length
     entry["kind"].add(kind)
@@ -96,17 +106,20 @@ while stack:
                 continue
             name = inst.getName()
             branches.setdefault(name, {"sinks": [], "cells": Counter(), "length": 0.0, "kind": set(),
-                                       "depths": [], "gate": inst})
+                                       "depths": [], "gate": inst, "power": 0.0})
+            branches[name]["power"] += power.get(name.replace("\\", ""), 0.0)
             entry["cells"][master] += 1
             for out in output_nets(inst):
                 stack.append((out, name, 0))
         else:
             entry["cells"][master] += 1
+            entry["power"] += power.get(inst.getName().replace("\\", ""), 0.0)
             for out in output_nets(inst):
                 stack.append((out, branch, depth + 1))
 
 with open(output, "w") as out:
-    out.write("branch\tsinks\tx_low\tx_high\ty_low\ty_high\tgate_x\tgate_y\twire_um\tcells\tcell_kinds\tdepth\tlength_from\n")
+    out.write("branch\tsinks\tx_low\tx_high\ty_low\ty_high\tgate_x\tgate_y\twire_um\tcells\tcell_kinds\tdepth\t"
+              "length_from\tpower_mw\n")
     for name, entry in sorted(branches.items(), key=lambda item: -item[1]["length"]):
         sinks = entry["sinks"]
         if sinks:
@@ -123,8 +136,9 @@ with open(output, "w") as out:
             gate_xy = "-\t-"
         kinds = ",".join(f"{master}x{count}" for master, count in sorted(entry["cells"].items()))
         depth = f"{min(entry['depths'])}-{max(entry['depths'])}" if entry["depths"] else "-"
+        power_text = f"{entry['power'] * 1e3:.3f}" if power else "-"
         out.write(f"{name}\t{len(sinks)}\t{box}\t{gate_xy}\t{entry['length']:.1f}\t{sum(entry['cells'].values())}\t"
-                  f"{kinds or '-'}\t{depth}\t{'+'.join(sorted(entry['kind']))}\n")
+                  f"{kinds or '-'}\t{depth}\t{'+'.join(sorted(entry['kind']))}\t{power_text}\n")
 total_sinks = sum(len(entry["sinks"]) for entry in branches.values())
 total_length = sum(entry["length"] for entry in branches.values())
 print(f"clock_branches: {clock}, {len(branches)} branches, {total_sinks} registers, {total_length / 1000:.1f} mm of clock wire")

@@ -172,7 +172,7 @@ def clock_of(mode, members):
 
 table = []
 for base, members in rows:
-    for mode in ("func", "shift") if base.startswith("scan_in") or base.startswith("scan_out") else ("func",):
+    for mode in ("func", "shift") if base.startswith("scan_") else ("func",):
         cells, notes = columns(mode, members)
         if sessions[(mode, "max")][members[0]]["status"] == "clock":
             clock = members[0]

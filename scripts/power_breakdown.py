@@ -54,18 +54,18 @@ for clock in ("clk_core", "clk_reg"):
             if gate_pattern.search(master.getName()):
                 if iterm.getMTerm().getName() != "CLK":
                     continue
-                tree[inst.getName()] = "clock gates"
+                tree[inst.getName().replace("\\", "")] = "clock gates"
             elif master.isSequential():
                 continue
             else:
                 outputs = [term.getNet() for term in inst.getITerms() if term.isOutputSignal()]
                 loaded = [out for out in outputs if out is not None and len(list(out.getITerms())) > 1]
-                tree[inst.getName()] = "clock buffers" if loaded else "clock dummy loads"
+                tree[inst.getName().replace("\\", "")] = "clock buffers" if loaded else "clock dummy loads"
             for term in inst.getITerms():
                 if term.isOutputSignal():
                     stack.append(term.getNet())
-registers = {inst.getName() for inst in block.getInsts()
-             if inst.getMaster().isSequential() and inst.getName() not in tree}
+registers = {inst.getName().replace("\\", "") for inst in block.getInsts() if inst.getMaster().isSequential()}
+registers -= set(tree)
 
 # Sign-off's instance power
 with open(instances_file) as table:
@@ -92,10 +92,9 @@ groups = defaultdict(lambda: defaultdict(float))
 counts = defaultdict(int)
 for row in rows:
     name = row[name_field].replace("\\", "")
-    raw = row[name_field]
-    if raw in tree or name in tree:
-        group = tree.get(raw, tree.get(name))
-    elif raw in registers or name in registers:
+    if name in tree:
+        group = tree[name]
+    elif name in registers:
         group = "registers"
     else:
         group = "logic, " + unit_of(name)
