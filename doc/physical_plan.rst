@@ -102,6 +102,14 @@ seed every cell that they match. The IHP guides place:
   neighbours. Each entry's stored word, its pointer and valid bits and its clock
   gate share a tile, and every gate is seeded there, so that a gate sits beside
   the flops that it gates;
+* every register of the ten delay-line stages and of the output register in
+  its stage's column and its lane's band (``seed_all``), not one in four, and
+  the clock gate of each delay, front and output stage at its column's
+  mid-height. Held one in four, three quarters of each stage drifted up to
+  half the core east of its column, and its clock branch spread over the whole
+  height with them. The whole groups are spread evenly over their boxes in name
+  order, since held at random places they overlapped and global placement
+  diverged (run record Release 1.2, section The delay line in its columns);
 * the pair select and the qualifiers east of it, 66 to 80% of the width, on the
   read side;
 * the status snapshot (``snap_status``, ``snap_overrun``, ``snap_marks``,
@@ -163,13 +171,26 @@ clock arrival at the registers, so the input and output registers hang on
 branches balanced to that mean (within 30 ps on ASAP7). ``clk_reg`` serves only
 the south strip.
 
-On IHP the output register has a clock gate of its own, and placed by the
-plan's columns at the east edge its branch came out early. The port check read
-its 160 registers 0.134 ns before the mean, beyond its bar of 0.107 ns (run
-record Release 1.1). The same level's ungated leaves at the east edge came out
-late instead, with six mark registers up to 0.123 ns after the mean. The tree
-builder cannot be told a target for one branch, so the ECO, which reads
-sign-off's extraction, balances the port registers (section Timing ECO).
+On IHP the tree is built of ``sg13g2_buf_8`` alone, without dummy loads,
+with leaf clusters of at most eight registers within 100 um. Left to its own
+choice the tree builder took ``sg13g2_buf_16`` for every buffer and added
+about 400 dummy inverters, and in release 1.1 the tree drew 57.3 mW of the
+level's 115.4 mW on the workload. On release 1.1's placement the smaller
+buffer halved the tree's power at the same arrivals, and kept the worst
+clock-pin slew at 0.133 ns against sign-off's 0.15 ns at the typical corner
+(run record Release 1.2, section The clock tree). ``sg13g2_buf_4`` broke that
+slew.
+
+Each delay-line stage's 160 registers hang on one clock gate. With the stage
+held in its column, the branch runs up a column 70 um wide, and the gate sits
+at its mid-height. The output register has a gate of its own at the east
+edge. In release 1.1, with its stages spread, the tree left that branch early
+(the port check read its 160 registers 0.134 ns before the mean, beyond its
+bar of 0.107 ns) and six mark registers on ungated leaves up to 0.123 ns late.
+With the columns held and the smaller buffer, every sample and mark register
+lay within 0.036 ns of the mean at global route. The tree builder cannot be
+told a target for one branch, so the ECO, which reads sign-off's extraction,
+keeps a port balance as a fallback (section Timing ECO).
 
 Every flop is replaced by its scan twin after the floorplan by an odb script
 (``flow/common/scan_flops.tcl``): SDFH on ASAP7, where DFFHQx4 is barred from
@@ -412,8 +433,9 @@ and every ``clk_core`` register counts in the mean. It works in three steps:
    gets a buffer of its own before its clock pin, one for each leaf net. A
    buffer higher up would move the other registers too.
 
-One buffer of the tree's kind delays a short branch by about 0.11 ns on IHP, as
-much as the port check allows (run record-ihp-1.1b). Each new delay buffer of
+One ``sg13g2_buf_16``, the tree's kind in release 1.1, delayed a short branch
+by about 0.11 ns on IHP, as much as the port check allows (run
+record-ihp-1.1b). Each new delay buffer of
 the last two steps is therefore tried as each cell of ``PORT_BALANCE_BUFFERS``
 and scored by the largest distance from the mean among the port registers below
 it. A cell that gives any of them a clock slew above the worst ``clk_core``
@@ -433,12 +455,12 @@ first try a weak cell at the head of a large branch gained 4 ps.
      - runs the balance, and marks a port register early when it is clocked
        more than this before the mean
    * - ``PORT_REGISTER_LATE``
-     - 0.045 ns in the ECO's measure
+     - 0.05 ns
      - moves a port register one level up when it is clocked more than this
        after the mean
    * - ``PORT_BALANCE_BUFFER``
-     - ``sg13g2_buf_16`` (default)
-     - the tree's kind of buffer
+     - ``sg13g2_buf_8``
+     - the tree's kind of buffer (``sg13g2_buf_16`` unless set)
    * - ``PORT_BALANCE_BUFFERS``
      - ``sg13g2_buf_16``, ``_8``, ``_4``, ``_2``, ``_1``
      - the cells tried for each new delay buffer, or the tree's kind alone
@@ -447,9 +469,14 @@ first try a weak cell at the head of a large branch gained 4 ps.
      - 0.01 ns (default)
      - the gain over the tree's kind that another cell needs to be kept
 
-On the recorded level the ECO's own measure then put every port register within
--0.042 to +0.034 ns of the mean, and the port check within 0.054 ns (run record
-Release 1.1, section A finer balance). The port check times with its own
+Both thresholds are 0.05 ns, half the port check's bar, which leaves the
+other half to the difference between the ECO's measure and the port check's
+own extraction. Since release 1.2 the tree itself puts the port registers
+within 0.036 ns of the mean at global route, so the balance is a fallback. In
+release 1.1, whose tree left the output register's branch early, the ECO's own
+measure put every port register within -0.042 to +0.034 ns of the mean after
+the balance, and the port check within 0.054 ns (run record Release 1.1,
+section A finer balance). The port check times with its own
 extraction and judges the result. Its earlier IHP figures were read with the
 clock nets behind the gates unannotated (same record, section The port check's
 own extraction).
