@@ -60,11 +60,8 @@ set_input_delay {*}$core_outside -max 3000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$reg_outside -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
-# Each clock's launch is timed into its own flops only, since the tester times
-# scan_en to the shift clock of the flops that take it.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
-# As above, the register clock's launch into the core flops
-set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
+# Each clock's launch into the other clock's flops is a crossing, bounded below
+# by the shift period like every other.
 
 # Crossings
 # clk_core and clk_reg are asynchronous. Every path between them goes through a

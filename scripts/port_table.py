@@ -157,6 +157,9 @@ def columns(mode, members):
         if entry["kind"] == "max_delay":
             budget = f"max delay {budget}"
             notes.append("set_max_delay bound from the port, not a port budget")
+        elif entry["kind"] == "crossing":
+            budget = f"max delay {budget}"
+            notes.append("set_max_delay bound of the crossing into the other clock, not a port budget")
         cells += [figure(entry["slack"]), budget, worst if len(members) > 1 else "–"]
     return cells, notes
 

@@ -98,6 +98,7 @@ set text [read [set channel [open $constraints]]]
 close $channel
 set budget {}
 set bound {}
+set clock_bound {}
 set no_hold {}
 foreach line [split [string map [list "\\\n" ""] $text] \n] {
   if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\](.*) \[get_ports \{([^\}]+)\}\]$} \
@@ -106,6 +107,8 @@ foreach line [split [string map [list "\\\n" ""] $text] \n] {
     foreach port $ports {
       foreach which $sides { dict set budget $port $which [list [expr {$value * $ns}] $clock] }
     }
+  } elseif {[regexp {^set_max_delay .*-from \[get_clocks \{(\S+)\}\] +-to \[get_clocks \{(\S+)\}\] (\S+)$} $line -> from to value]} {
+    dict set clock_bound "$from $to" [expr {$value * $ns}]
   } elseif {[regexp {^set_max_delay (.*-from .*) (\S+)$} $line -> body value] && ![string match *-to* $body]} {
     foreach {-> ports} [regexp -all -inline {get_ports \{([^\}]+)\}} $body] {
       foreach port $ports { dict set bound $port [expr {$value * $ns}] }
@@ -180,7 +183,8 @@ foreach name $ports {
         set other [get_full_name [get_property $end startpoint]]
         set clock [get_property $end startpoint_clock]
       }
-      set worst [list $slack [expr {[$end is_path_delay] ? "max_delay" : "delay"}] [get_name $clock] $other]
+      set pair "[get_name [get_property $end startpoint_clock]] [get_name [get_property $end endpoint_clock]]"
+      set worst [list $slack [expr {[$end is_path_delay] ? "max_delay" : "delay"}] [get_name $clock] $other $pair]
     }
     if {$worst eq "" && $side eq "min" && [dict exists $no_hold $name]} {
       lappend row "false hold"
@@ -188,8 +192,18 @@ foreach name $ports {
       lappend row untimed
       lappend failures "$name: no $side path in $mode"
     } else {
-      lassign $worst slack kind clock other
-      set limit [expr {$kind eq "max_delay" ? [dict get $bound $name] : [lindex [dict get $budget $name $side] 0]}]
+      lassign $worst slack kind clock other pair
+      # A port's own bound, else that of the crossing that the path takes
+      if {$kind ne "max_delay"} {
+        set limit [lindex [dict get $budget $name $side] 0]
+      } elseif {[dict exists $bound $name]} {
+        set limit [dict get $bound $name]
+      } elseif {[dict exists $clock_bound $pair]} {
+        set limit [dict get $clock_bound $pair]
+        set kind crossing
+      } else {
+        fail "$name: its worst $side path in $mode is a max delay that no constraint names"
+      }
       lappend row timed [format %.6f $slack] $kind [format %.6f $limit] $clock $other
       if {$slack < 0} { lappend failures [format "%s: %s slack %.3f ns in %s" $name $side $slack $mode] }
     }
