@@ -140,6 +140,15 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "reset pins, asynchronous at the boundary, each through a two-flop synchronizer into its own domain"
 
+# Shift mode leaves scan_en free, so the reset pins reach the same
+# synchronizers' first stage through the scan flops' functional input.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+to = ["u_core_reset_sync.stage_first", "u_reg_reset_sync.stage_first"]
+modes = ["shift"]
+reason = "reset pins in shift mode, with scan_en free: each reaches its two-flop synchronizer as in func"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.load_req", "u_register_port.snap_req", "u_core_control.load_ack", "u_core_control.snap_ack", "u_core_control.core_running", "u_core_control.core_ready"]
