@@ -38,14 +38,20 @@ set_output_delay {*}$reg_outside -max 4500 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
 # Scan enable
-# Left free here, so that the flow repairs hold on the shift paths too. It is
-# timed as a clk_core input, which keeps its buffer tree shallow.
+# Left free here, so that the flow repairs hold on the shift paths too, into
+# the flops of both clocks, as the shift mode times them. It takes the sample
+# interface's budget on clk_core, which keeps its buffer tree shallow, and the
+# register port's on clk_reg.
 set_input_delay {*}$core_outside -max 320 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-# Untimed into the clk_reg flops: both sign-off modes hold scan_en by case
-# analysis, and against the one-period bound on crossings these paths failed by
-# over a nanosecond once the tree was built.
-set_false_path -from [get_ports scan_en] -to [get_clocks clk_reg]
+set_input_delay {*}$reg_outside -max 4500 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+# Each clock's launch is timed into its own flops only. Across, it would be held
+# to the one-period bound on crossings, which these paths failed by over a
+# nanosecond once the tree was built, and the other clock's launch times them.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+# As above, the register clock's launch into the core flops
+set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # Crossings
 # clk_core and clk_reg are asynchronous. Every path between them goes through a
