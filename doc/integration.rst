@@ -181,6 +181,17 @@ of inversions gives the complement. Each flop's position and parity are in the
 chain list that the flow writes (``scan_chains.txt``). In ``shift`` mode the scan
 ports have 30% of the shift period as input and output delay on each side.
 
+``scan_en`` is timed in ``shift`` like ``scan_in``: the chip's test controller
+must drive it from a register on the shift clock, and it may arrive up to 30%
+of the shift period after the block's mean clock arrival (3 ns on ASAP7,
+12 ns on IHP), and not before it. The block times it from the port to every
+scan flop's scan enable and every clock gate's test enable, on both clocks, so
+the step from the last shift to a capture at the shift clock is covered. Its
+slack is in the port tables (section Port timing), row ``scan_en``, mode
+``shift``. A capture at the functional clock is not timed, because ``func``
+holds ``scan_en`` at 0: it must have settled low before the functional clock
+starts.
+
 Power
 =====
 

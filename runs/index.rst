@@ -260,3 +260,63 @@ are ideal and parasitics come from placement estimates.
      - 0 (sign-off drc)
      - 39,127 cells, 66.5%
      - :doc:`release11`
+   * - rebuild-1.0
+     - ``trig_ihp``
+     - ECO at b22f7dd (tag ``v1.0``), sign-off's power check alone: 100.94 mW
+     - release 1.0's
+     - 0
+     - release 1.0's
+     - 0
+     - not run
+     - release 1.0's
+     - :doc:`release12`
+   * - rebuild-1.1
+     - ``trig_ihp``, ``trig_asap7``
+     - ECO at b239898, sign-off's power and timing checks with the new shift SDC: 115.44 and 26.889 mW
+     - +0.113 ns, +47.4 ps (sign-off)
+     - 0
+     - +0.059 ns, +2.8 ps (sign-off)
+     - 0
+     - not run
+     - release 1.1's
+     - :doc:`release12`
+   * - t1, t2
+     - ``trig_ihp``
+     - global placement with whole groups held at random places, diverged and stopped
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
+     - :doc:`release12`
+   * - t3
+     - ``trig_ihp``
+     - clock tree, the delay line held on a grid
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - HPWL 1.825 m
+     - :doc:`release12`
+   * - a1
+     - ``trig_ihp``
+     - global route at 3c2afd6, 4 threads
+     - +0.132 ns (repair's)
+     - 0
+     - +0.08 ns (after the tree)
+     - 0
+     - not run
+     - 2.912 m of global route
+     - :doc:`release12`
+   * - record-ihp-1.2
+     - ``trig_ihp``
+     - built at 3c2afd6, whole sign-off with ``--record`` at 527f960, SIGNOFF PASS, 86.34 mW; own checks passed
+     - +0.100 ns (sign-off)
+     - 0
+     - +0.062 ns (fast, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 38,405 cells, 62.0%
+     - :doc:`release12`

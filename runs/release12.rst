@@ -325,3 +325,253 @@ The tree now balances the port registers itself: the output register's gated
 branch, 0.12 ns early on rebuild-1.1, lies within 0.036 ns of the mean. The
 ECO's port balance stays as a fallback, acting beyond 0.05 ns either way (half
 the port check's bar of 0.107 ns) with the tree's own ``sg13g2_buf_8``.
+
+The scan enable
+===============
+
+Mode ``func`` holds ``scan_en`` at 0 and, until this release, mode ``shift``
+held it at 1, so no mode timed ``scan_en`` itself: its port, its tree to every
+scan flop's scan enable and every clock gate's test enable, and the last shift
+before a capture. Both port tables gave it no path. Mode ``shift`` now leaves
+it free, with the scan ports' input delay of 30% of the shift period (3 ns on
+ASAP7, 12 ns on IHP) and a minimum of 0, on both shift clocks, since the
+tester launches it from a register on the shift clock as it does
+``scan_in``. The shift mode so times shifting, a capture at the shift clock
+and ``scan_en``'s own setup and hold. The two modes of the specification stay.
+
+A first version cut each clock's launch of ``scan_en`` out of the other
+clock's flops by full false paths. Sign-off's early check failed it
+(``crossings/shift``: 180 and 4,934 endpoints with no bound), since a crossing
+must keep a bound, and the shift SDC's ``set_max_delay`` between the clocks
+already gives one, so the false paths went again. The port table, which had
+stopped on such a path (no bound of the port's own), now takes the crossing's
+bound and notes it.
+
+The flow's SDC had timed ``scan_en`` into the ``clk_core`` flops only, with a
+false path into the ``clk_reg`` flops because both sign-off modes held it. It
+now also takes the register port's budget on ``clk_reg``, each clock's launch
+timed into its own flops, so hold repair covers the tree into both domains.
+Across, the paths would be held to the flow's one-period bound, which they had
+failed by over a nanosecond once the tree was built, and the other clock's
+launch times those flops.
+
+On the release-1.1 IHP database (rebuild-1.1) with the new shift SDC,
+``scan_en`` read 21.977 ns of setup slack (a ``clk_core`` launch into a
+``clk_reg`` flop's scan enable, against the crossing's 40 ns bound) and
+0.116 ns of hold (a ``clk_core`` flop's scan enable), and sign-off's timing
+checks passed.
+
+trig_asap7
+==========
+
+The same split of ``trig_asap7``, rebuilt from commit b239898 on 7 threads
+(26.889 mW, release 1.1's figure):
+
+.. list-table:: trig_asap7, workload power in mW
+   :header-rows: 1
+
+   * - group
+     - cells
+     - power (internal, switching)
+   * - clock buffers
+     - 633
+     - 10.90 (7.59, 3.30)
+   * - dummy loads
+     - 258
+     - 0.30
+   * - clock gates
+     - 45
+     - 0.06
+   * - registers
+     - 5,069
+     - 9.61 (8.45, 1.14)
+   * - logic, input register and lanes
+     - 6,027
+     - 2.34
+   * - logic, window spine and interpolators
+     - 8,187
+     - 1.17
+   * - logic, sample delay line
+     - 2,676
+     - 1.01
+   * - logic, other units and repair buffers
+     - 40,645
+     - 1.50
+   * - total
+     - 63,540
+     - 26.89
+
+.. list-table:: trig_asap7, ``clk_core`` by branch
+   :header-rows: 1
+
+   * - branches
+     - registers
+     - box, width x height (mean)
+     - tree cells
+     - clock wire
+     - power
+   * - free tree
+     - 1,643
+     - 0.98 x 1.00
+     - 247 (149 ``BUFx24_ASAP7_75t_L``)
+     - 3.61 mm
+     - 3.62 mW
+   * - 10 delay-line stages
+     - 1,600
+     - 0.31 x 0.89
+     - 326 (250 ``BUFx24_ASAP7_75t_L``)
+     - 4.76 mm
+     - 5.07 mW
+   * - 4 front sample stages
+     - 680
+     - 0.23 x 0.88
+     - 130
+     - 1.88 mm
+     - 2.03 mW
+   * - output stage
+     - 160
+     - 0.03 x 0.90
+     - 31
+     - 0.28 mm
+     - 0.42 mW
+   * - 24 event file entries
+     - 624
+     - 0.23 x 0.42
+     - 91
+     - 3.33 mm
+     - 0.07 mW
+
+The pattern is IHP's: the tree builder chose its largest buffer for the whole
+tree, and the delay-line stages' branches spread over a third of the width.
+The clock tree is 42% of the level's power. ASAP7 has no power target and its
+tree meets a 30 ps port-register bar and a 60 ps clock-pin slew at 1.25 GHz,
+so its flow was not changed for power in this release: its clock-tree
+settings and guides are its own (``flow/asap7/config.mk``), and the common
+placement script's new whole groups are named by IHP's guides only.
+
+Sign-off of the new trig_ihp
+============================
+
+Run record-ihp-1.2 built commit 3c2afd6 on 7 threads in a fresh clone and
+signed it off with ``make signoff-trig_ihp SIGNOFF_FLAGS=--record`` at commit
+527f960, whose flow inputs are the same (every stage hash equal). Its first
+sign-off, at commit 20544c1, failed ``crossings`` (the reset pins unlisted in
+mode ``shift``, section The scan enable) and was stopped; the second gave:
+
+.. code-block:: text
+
+    PORT BALANCE   2 late port registers (+0.053 +0.052) now clocked from clknet_5_29_0_clk_core_regs, one level up, by port_balance_up_1
+    PORT BALANCE   port_balance_up_1: 2 port registers from -0.184 to -0.184 ns, a sg13g2_buf_1 after it
+    PORT BALANCE after: mean clk_core arrival 1.908 ns, port registers -0.049 to +0.001 ns
+    ECO: 2 cells new or resized
+    PASS  power        4 of 4 items passed, 401 s
+    PASS  drc          3 of 3 items passed, 2556 s
+    SIGNOFF PASS trig_ihp: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+    SCAN SHIFT PASS: 8 chains, 1414 shift cycles
+    PORT TIMING PASS: worst slack 1.662 ns at smp_out_data[74], port-register skew up to -0.045 ns (limit 0.107), insertion 1.770 ns
+    OWN CHECKS PASS: trig_ihp
+    PORT TABLE PASS: trig_ihp, 428 ports in 82 rows, worst setup 1.046 ns at scan_out[0], worst hold 0.062 ns at scan_in[5]
+    VIEWS TIMING PASS: trig_ihp, 118 rows, wrapper within 0.032 ns of flat (at reg_wdata[21])
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - release 1.0
+     - release 1.1
+     - record-ihp-1.2
+   * - power, ``workload`` activity
+     - 100.9 mW
+     - 115.4 mW
+     - 86.3 mW
+   * - of which clock tree
+     - 45.0 mW
+     - 57.3 mW
+     - 28.6 mW
+   * - registers, logic
+     - 47.5 mW, 8.4 mW
+     - 49.0 mW, 9.2 mW
+     - 48.7 mW, 9.0 mW
+   * - setup, slow corner
+     - +0.125 ns
+     - +0.113 ns
+     - +0.100 ns
+   * - hold, fast corner
+     - +0.026 ns
+     - +0.059 ns
+     - +0.062 ns
+   * - ``clk_core`` insertion, slow corner
+     - 1.612 ns
+     - 1.880 ns (record-ihp-1.1)
+     - 1.818 ns
+   * - worst clock-pin slew, typical corner
+     -
+     -
+     - 117.2 ps
+   * - port-register skew, sign-off, ``func`` (bar 0.3 ns)
+     - 0.094 ns
+     - 0.092 ns
+     - 0.098 ns
+   * - port-register skew, the project's check (bar 0.107 ns)
+     -
+     - 0.054 ns
+     - 0.045 ns
+   * - static IR drop
+     - 0.131%
+     - 0.128%
+     - 0.095%
+   * - wire length
+     - 1.66 m
+     - 2.24 m
+     - 2.24 m
+   * - cell area
+     - 645,955 um2
+     - 666,121 um2
+     - 620,935 um2
+
+.. image:: images/release12_record_ihp_eco.png
+
+*record-ihp-1.2, cells by unit as in the physical plan: the delay line (blue)
+held in its columns and lane bands.*
+
+The level draws 86.3 mW, 14.6 mW below release 1.0's 100.9 mW and 29.1 mW
+below release 1.1, at the same activity, with the plan's columns kept: its
+unit placement table equals run a1's above. The clock tree fell from 57.3 to
+28.6 mW: 1,432 tree cells, all ``sg13g2_buf_8`` but the ECO's one
+``sg13g2_buf_1`` and an antenna diode, in place of 1,611 buffers, nearly all
+``sg13g2_buf_16``, and 408 dummy loads. The branches of the ten delay-line stages now span 0.06 of the
+width and draw 11.0 mW (23.3 mW in release 1.1), the free tree 10.4 mW
+(22.8 mW). The wire stayed at 2.24 m: the delay line's data nets lost 40 mm,
+the spine's grew 49 mm and the clock lost 18 mm. The registers, which now draw
+more than half of the level, are unchanged: their clock pins' internal power
+does not depend on the tree.
+
+Sign-off's port-register skew figure is now 0.174 ns, taken in mode
+``shift``: with ``scan_en`` timed there, every ``clk_core`` register is on a
+port path (4,889 of them), against that mode's bar of 0.8 ns. In ``func`` it
+is 0.098 ns (an event-file register, bar 0.3 ns), and the sample and mark
+registers that the project's check holds lie within 0.045 ns. The ECO's fallback moved two mark registers that extraction put
+0.05 ns late one level up their branch and delayed them back with one
+``sg13g2_buf_1``.
+
+The unit placement against the plan, from the same run:
+
+.. code-block:: text
+
+    unit                       centroid     x, 5% to 95%   y, 5% to 95%   plan
+    input register and lanes   0.10, 0.48   0.02 to 0.20   0.04 to 0.96   0.00 to 0.20, lane bands
+    sample delay line          0.51, 0.54   0.15 to 0.90   0.11 to 0.97   0.00 to 1.00, lane bands
+    window spine, interp.      0.40, 0.54   0.13 to 0.72   0.09 to 0.96   0.20 to 0.50
+    event file                 0.76, 0.57   0.58 to 0.97   0.27 to 0.88   0.50 to 0.80
+    pair select                0.91, 0.32   0.76 to 0.99   0.15 to 0.62   0.50 to 0.80
+    mark merge                 0.90, 0.16   0.85 to 0.95   0.03 to 0.44   0.80 to 1.00
+    output stage               0.96, 0.53   0.94 to 0.99   0.13 to 0.95   0.80 to 1.00
+    register port              0.47, 0.04   0.30 to 0.68   0.01 to 0.08   0.00 to 0.45, south strip
+
+Against release 1.1 the event file sits 0.03 further east and the register
+port 0.13 further east, past the plan's 0.45, since the held delay-line
+columns take their share of each column's rows.
+
+``scan_en`` on the new level, against the release-1.1 database with the same
+shift SDC: setup 23.165 ns (21.977 ns), hold 0.209 ns (0.116 ns), both
+through a ``clk_core`` launch; the flow's hold repair now covers its tree.

@@ -23,17 +23,17 @@ trig_ihp,bench_latency_cycles,15
 trig_ihp,bench_samples_per_cycle,16
 trig_ihp,bench_workload_from_ns,1574
 trig_ihp,bench_workload_to_ns,20848
-trig_ihp,cell_area_um2,666121
+trig_ihp,cell_area_um2,620935
 trig_ihp,core_area_um2,1.00222e+06
 trig_ihp,die_area_um2,1.046e+06
-trig_ihp,excepted_endpoints,996
-trig_ihp,exceptions,16
-trig_ihp,hold_slack_ns,0.059132
+trig_ihp,excepted_endpoints,11224
+trig_ihp,exceptions,15
+trig_ihp,hold_slack_ns,0.061839
 trig_ihp,latency_spread_cycles,0
 trig_ihp,max_delays_ns,65.333
 trig_ihp,period_ns,5.333
-trig_ihp,power_mw,115.441
-trig_ihp,setup_slack_ns,0.112855
+trig_ihp,power_mw,86.34
+trig_ihp,setup_slack_ns,0.100417
 trig_ihp,synth_cells,28982
-trig_ihp,timed_endpoints,20786
-trig_ihp,wire_length_um,2.23677e+06
+trig_ihp,timed_endpoints,25900
+trig_ihp,wire_length_um,2.23904e+06

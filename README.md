@@ -22,12 +22,45 @@ edge (brown) and the mark and output stage at the east edge (red).*
 physical plan's columns, with the event file in entry tiles east of the spine
 and the mark and output stage at the east edge.*
 
+## Towards release 1.2
+
+Release 1.2 is not made yet. What has landed since release 1.1 (run record
+Release 1.2):
+
+* `trig_ihp` draws 86.3 mW on the workload, against 115.4 mW in release 1.1
+  and 100.9 mW in release 1.0, with the same activity and the plan's columns
+  kept (run record-ihp-1.2: the flow of commit 3c2afd6, signed off at commit
+  527f960 with `SIGNOFF PASS`, setup +0.100 ns, hold +0.062 ns, and the
+  project's own checks, port table and views check passing). The split of
+  both releases' power showed the clock tree as the cause: the tree builder's
+  own choice of `sg13g2_buf_16` for every clock buffer, about 400 dummy loads,
+  and delay-line stages whose registers had drifted out of their columns.
+  The tree is now built of `sg13g2_buf_8` without dummy loads (clock tree
+  28.6 mW, was 57.3 mW), and every delay-line and output register is held in
+  its column and lane band. The port registers now lie within 0.036 ns of the
+  mean clock arrival from the tree itself, and the ECO's port balance is a
+  fallback with thresholds of 0.05 ns either way.
+* Mode `shift` times `scan_en`: it is no longer held at 1, and takes the scan
+  ports' input delay on both shift clocks, so shifting, a capture at the shift
+  clock and `scan_en`'s tree to every scan flop and clock gate are timed. On
+  record-ihp-1.2 it reads 23.165 ns of setup slack and 0.209 ns of hold. Both
+  kits' flow SDCs now time `scan_en` into the `clk_reg` flops too, so hold
+  repair covers them (ASAP7 from commit d52509f).
+* The flow scripts open with one line, and their derivations are in the
+  physical plan.
+
+Still to do for release 1.2: `trig_asap7` is being re-recorded, since its flow
+SDC and both levels' shift-mode figures moved (its record run, built from the
+same tree as d52509f, had not ended at this commit), and then one clean
+`make -j2 signoff NUM_CORES=7 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release`. Until
+then the figures below are release 1.1's unless a row names another run.
+
 ## Release 1.1
 
 **Release 1.1 is commit a071279, tagged `v1.1`.** One `make -j2 signoff
 NUM_CORES=7 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release` in a fresh clone of that
 commit, from an empty build, gave `SIGNOFF PASS` with the release bars on
-`trig_asap7` and `trig_ihp` (run release-1.1, record `runs/release11.rst`,
+`trig_asap7` and `trig_ihp` (run release-1.1, run record Release 1.1,
 section Release run). The same run passed the project's own checks, wrote and
 checked the hand-off views of both levels and wrote the port tables, and its
 figures equalled `runs/signoff.csv`: those of release 1.0 for `trig_asap7` and
@@ -96,6 +129,7 @@ the fast corner. `signoff/pending` is empty.
 | outline, die area | 1.2:1, at most 8,085 um2 | 98.5 x 82.1 um, 8,084.6 um2 | 1.2:1, at most 1,046,000 um2 | 1,120.3 x 933.7 um, 1,045,997 um2 |
 | SLVT share | at most 32% | 24.5% | - | - |
 | static IR drop | at most 3% | 1.15% (26.9 mW) | at most 3% | 0.128% (115.4 mW) |
+| power, workload, one instance | none given | 26.9 mW, clock tree 11.3 mW (42%) | at most 100.9 mW (release 1.0's) | 115.4 mW, clock tree 57.3 mW (50%); run record-ihp-1.2: 86.3 mW, clock tree 28.6 mW (33%) |
 | port registers from the mean clock (sign-off) | 30 ps | 18.3 ps | 300 ps | 0.092 ns |
 | port registers from the mean clock (own check, sample and mark ports) | 30 ps | 8 ps | 0.107 ns (the project's) | 0.054 ns |
 | worst slack at a sample, mark or register port | reported | setup 226.1 ps, hold 7.2 ps | reported | setup 1.384 ns, hold 0.070 ns |
@@ -124,14 +158,17 @@ spoiled input (`doc/verification.rst`).
 
 Open:
 
-* The port balance rests on the recorded IHP placement: its threshold for
-  late registers (0.045 ns) sits 4 ps below the earliest register that it
-  moved, and a different placement needs its figures read again. It can only
-  delay, in steps no finer than one `sg13g2_buf_16`.
+* Release 1.2 is not made: `trig_asap7` is to be re-recorded with its new
+  flow SDC, and the release run is to follow (above).
+* The port balance can only delay, and on record-ihp-1.2 it still acted once:
+  two mark registers that extraction put 0.05 ns late were moved one level up
+  their branch and delayed back with one `sg13g2_buf_1`.
 * The project's port check holds the registers of the sample and mark ports
-  only; sign-off's skew check also counts registers such as
-  `u_control_copy/value[3]` (0.092 ns from the mean on IHP, within its
-  0.3 ns).
+  only; sign-off's skew check counts every register on a port path, in
+  `func` up to 0.098 ns from the mean on record-ihp-1.2 (an event-file
+  register; 0.092 ns in release 1.1), within its 0.3 ns. Since `scan_en` is
+  timed in `shift`, every register is on a port path there, and its figure
+  is 0.174 ns against that mode's 0.8 ns.
 * The fitted IHP parasitics still leave the global-route estimate up to
   0.351 ns optimistic on single paths, above the 0.2 ns setup margin, and the
   placement estimate up to 1.46 ns; the ECO, which reads sign-off's own
@@ -139,9 +176,16 @@ Open:
 * On IHP an event-file clock gate is still clocked about 0.8 ns before the
   flops that launch its enable, because the tree builder balances the gated
   flops below it; this is the largest term of those paths.
-* The guided IHP level draws 14% more power than release 1.0 (115.4 against
-  100.9 mW, with the same activity), from 35% more wire (2.24 against
-  1.66 m).
+* The guided IHP level keeps 35% more wire than release 1.0 (2.24 against
+  1.66 m), most of it in the cross-lane logic's nets, which reach across lane
+  bands that span the whole height. On record-ihp-1.2 the register port lies
+  from 0.30 to 0.68 of the width, east of the plan's 0 to 0.45, and the event
+  file from 0.58 to 0.97 (plan 0.50 to 0.80).
+* `trig_asap7` builds its tree of `BUFx24_ASAP7_75t_L`, the tree builder's
+  choice, and its delay-line stages' branches span a third of the width; the
+  tree is 42% of its 26.9 mW. The IHP fixes were not carried over, since ASAP7
+  has no power target and a smaller tree was not tried against its 60 ps
+  clock-pin slew and 30 ps port-register bars.
 * The timing models carry each arc's late table only, so hold through them
   reads up to 13.1 ps (ASAP7) and 0.016 ns (IHP) better than the flat netlist
   at the outputs, and they carry none of the block's own derates. The
