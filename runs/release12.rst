@@ -14,6 +14,10 @@ Both databases were rebuilt first, each from its own commit on 7 threads:
 run rebuild-1.0 (commit b22f7dd, tag ``v1.0``) and run rebuild-1.1 (commit
 b239898). ``signoff run --only power`` on them gave 100.94 mW and 115.44 mW,
 the recorded figures, so the split below is of the released databases.
+(rebuild-1.1's flow restarted itself after its routing, when its checkout's
+``config.mk`` was edited; it was stopped, and its finishing and ECO stages
+were run from its routed database in a clone of b239898 with the stage hashes
+unchanged. Its ECO printed release 1.1's lines, 15 cells and 49 nets.)
 
 Where the power goes
 ====================
