@@ -579,3 +579,7 @@ columns take their share of each column's rows.
 ``scan_en`` on the new level, against the release-1.1 database with the same
 shift SDC: setup 23.165 ns (21.977 ns), hold 0.209 ns (0.116 ns), both
 through a ``clk_core`` launch; the flow's hold repair now covers its tree.
+
+CI (``.ci/run``, empty HOME, fresh clone of commit 0e3c156, 4 cores) passed:
+``8 passed, 0 failed``. At commit 0758328 it had failed the early checks of both
+levels on the shift SDC's full false paths (section The scan enable).

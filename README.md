@@ -53,7 +53,8 @@ Still to do for release 1.2: `trig_asap7` is being re-recorded, since its flow
 SDC and both levels' shift-mode figures moved (its record run, built from the
 same tree as d52509f, had not ended at this commit), and then one clean
 `make -j2 signoff NUM_CORES=7 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release`. Until
-then the figures below are release 1.1's unless a row names another run.
+then the figures below are release 1.1's unless a row names another run. CI
+passed at commit 0e3c156.
 
 ## Release 1.1
 
