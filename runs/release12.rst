@@ -325,6 +325,11 @@ global route on 4 threads, against rebuild-1.1:
      - +0.047 ns
      - +0.132 ns
 
+Two other levers that the split could have named were not taken: the clock's
+routing layers and the drive of long data nets. The data nets' switching
+grew by 2.2 mW in release 1.1, and the tree and the held delay line brought the level well
+under its target.
+
 The tree now balances the port registers itself: the output register's gated
 branch, 0.12 ns early on rebuild-1.1, lies within 0.036 ns of the mean. The
 ECO's port balance stays as a fallback, acting beyond 0.05 ns either way (half
