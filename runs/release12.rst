@@ -585,6 +585,38 @@ columns take their share of each column's rows.
 shift SDC: setup 23.165 ns (21.977 ns), hold 0.209 ns (0.116 ns), both
 through a ``clk_core`` launch; the flow's hold repair now covers its tree.
 
+trig_asap7's record run
+=======================
+
+Run record-asap7-1.2 builds the tree of commit d52509f (the ASAP7 flow SDC
+that times ``scan_en`` into the ``clk_reg`` flops, built in a clone at a
+merge with the same tree) on 7 threads with ``make signoff-trig_asap7
+SIGNOFF_FLAGS=--record``. It had not ended when this record landed: its ECO
+was in its second detailed-routing pass. So far it read, against rebuild-1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rebuild-1.1
+     - record-asap7-1.2
+   * - region seeds (``flow/common/regions.tcl``)
+     - 1,263 of 5,053 registers
+     - 1,263 of 5,053 registers, none whole
+   * - worst setup and hold after the tree's repair
+     - +10.90 ps, +5.98 ps
+     - +1.60 ps, +6.02 ps
+   * - ECO
+     - nothing to repair
+     - ``input77`` (the ``scan_en`` input buffer) sized up to
+       ``BUFx10_ASAP7_75t_SL`` for two clock-gate test enables within its 5 ps
+       margin, 2 nets rerouted
+
+The setup figure after the tree is the flow's estimate, and sign-off's is
+still to come. ``scan_en`` on rebuild-1.1's ASAP7 database with the new shift
+SDC read 6.350 ns of setup slack (against the crossing's 10 ns bound) and
+15.2 ps of hold.
+
 CI (``.ci/run``, empty HOME, fresh clone of commit 0e3c156, 4 cores) passed:
 ``8 passed, 0 failed``. At commit 0758328 it had failed the early checks of both
 levels on the shift SDC's full false paths (section The scan enable).

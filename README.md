@@ -49,9 +49,11 @@ Release 1.2):
 * The flow scripts open with one line, and their derivations are in the
   physical plan.
 
-Still to do for release 1.2: `trig_asap7` is being re-recorded, since its flow
-SDC and both levels' shift-mode figures moved (its record run, built from the
-same tree as d52509f, had not ended at this commit), and then one clean
+Still to do for release 1.2: `trig_asap7` is to be re-recorded, since its flow
+SDC and both levels' shift-mode figures moved. Its record run, built from the
+same tree as d52509f, was still in its ECO when this landed; after the tree it
+read +1.60 ps of setup in the flow's estimate, against +10.90 ps before the
+flow SDC change, so its sign-off figures are open. Then one clean
 `make -j2 signoff NUM_CORES=7 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release`. Until
 then the figures below are release 1.1's unless a row names another run. CI
 passed at commit 0e3c156.
