@@ -320,3 +320,13 @@ are ideal and parasitics come from placement estimates.
      - 0 (sign-off drc)
      - 38,405 cells, 62.0%
      - :doc:`release12`
+   * - record-asap7-1.2
+     - ``trig_asap7``
+     - built from the tree of d52509f, 7 threads; in its ECO's detailed routing when this landed, not signed off
+     - +1.60 ps (after the tree, the flow's)
+     - 0
+     - +6.02 ps (after the tree, the flow's)
+     - 0
+     - not run
+     - not judged
+     - :doc:`release12`
