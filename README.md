@@ -37,9 +37,11 @@ Release 1.2):
   and delay-line stages whose registers had drifted out of their columns.
   The tree is now built of `sg13g2_buf_8` without dummy loads (clock tree
   28.6 mW, was 57.3 mW), and every delay-line and output register is held in
-  its column and lane band. The port registers now lie within 0.036 ns of the
-  mean clock arrival from the tree itself, and the ECO's port balance is a
-  fallback with thresholds of 0.05 ns either way.
+  its column and lane band. At global route the tree itself put the port
+  registers within 0.036 ns of the mean clock arrival, and the ECO's port
+  balance is a fallback with thresholds of 0.05 ns either way; on
+  record-ihp-1.2 it moved two mark registers that extraction read 0.05 ns
+  late, and the port check read every port register within 0.045 ns.
 * Mode `shift` times `scan_en`: it is no longer held at 1, and takes the scan
   ports' input delay on both shift clocks, so shifting, a capture at the shift
   clock and `scan_en`'s tree to every scan flop and clock gate are timed. On
