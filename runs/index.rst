@@ -322,10 +322,10 @@ are ideal and parasitics come from placement estimates.
      - :doc:`release12`
    * - record-asap7-1.2
      - ``trig_asap7``
-     - built from the tree of d52509f, 7 threads; in its ECO's detailed routing when this landed, not signed off
-     - +1.60 ps (after the tree, the flow's)
+     - built from the tree of d52509f, 7 threads; in its ECO's detailed routing when this landed; sign-off's timing checks alone on its final.odb passed
+     - +45.1 ps (sign-off timing, before the ECO)
      - 0
-     - +6.02 ps (after the tree, the flow's)
+     - +2.7 ps (fast, sign-off timing, before the ECO)
      - 0
      - not run
      - not judged

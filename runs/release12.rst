@@ -612,8 +612,12 @@ was in its second detailed-routing pass. So far it read, against rebuild-1.1:
        ``BUFx10_ASAP7_75t_SL`` for two clock-gate test enables within its 5 ps
        margin, 2 nets rerouted
 
-The setup figure after the tree is the flow's estimate, and sign-off's is
-still to come. ``scan_en`` on rebuild-1.1's ASAP7 database with the new shift
+The setup figure after the tree is the flow's estimate. Sign-off's timing
+checks alone (``signoff run --only timing -D stage=final``) on the run's
+``final.odb``, before its ECO, passed every item and read +45.1 ps of setup
+and +2.7 ps of hold, against release 1.1's +47.4 ps and +2.8 ps, so with the
+flow SDC change ASAP7's timing stays within 2.3 ps of release 1.1 at
+sign-off's extraction. The run's full sign-off is still to come. ``scan_en`` on rebuild-1.1's ASAP7 database with the new shift
 SDC read 6.350 ns of setup slack (against the crossing's 10 ns bound) and
 15.2 ps of hold.
 

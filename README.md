@@ -53,9 +53,10 @@ Release 1.2):
 
 Still to do for release 1.2: `trig_asap7` is to be re-recorded, since its flow
 SDC and both levels' shift-mode figures moved. Its record run, built from the
-same tree as d52509f, was still in its ECO when this landed; after the tree it
-read +1.60 ps of setup in the flow's estimate, against +10.90 ps before the
-flow SDC change, so its sign-off figures are open. Then one clean
+same tree as d52509f, was still in its ECO when this landed. Sign-off's
+timing checks alone on its database before the ECO passed, with +45.1 ps of
+setup and +2.7 ps of hold (release 1.1: +47.4 ps, +2.8 ps); its full sign-off
+is open. Then one clean
 `make -j2 signoff NUM_CORES=7 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release`. Until
 then the figures below are release 1.1's unless a row names another run. CI
 passed at commit 0e3c156.
