@@ -617,7 +617,15 @@ checks alone (``signoff run --only timing -D stage=final``) on the run's
 ``final.odb``, before its ECO, passed every item and read +45.1 ps of setup
 and +2.7 ps of hold, against release 1.1's +47.4 ps and +2.8 ps, so with the
 flow SDC change ASAP7's timing stays within 2.3 ps of release 1.1 at
-sign-off's extraction. The run's full sign-off is still to come. ``scan_en`` on rebuild-1.1's ASAP7 database with the new shift
+sign-off's extraction. The run's full sign-off is still to come.
+
+``make port-table`` on the same ``final.odb`` with that run's SPEF stopped:
+``PORT TABLE FAIL: 557 nets without parasitics from SS.spef, such as
+clknet_0_u_control_copy\/gated_clk``. These are the clock nets behind the
+clock gates, whose escaped names the port check's own extraction mends
+(verification document). The port table has only been run on ECO databases,
+where it passed on both levels; on a database before the ECO it cannot read
+those nets, and that is not mended yet. ``scan_en`` on rebuild-1.1's ASAP7 database with the new shift
 SDC read 6.350 ns of setup slack (against the crossing's 10 ns bound) and
 15.2 ps of hold.
 
