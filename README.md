@@ -197,6 +197,9 @@ Open:
   at the outputs, and they carry none of the block's own derates. The
   integration notes, section Hand-off views, give the margin to keep or the flat
   timing to run.
+* `make port-table` reads sign-off's SPEF and stops on a database before the
+  ECO, where 557 ASAP7 clock nets behind the gates go unannotated; it has
+  passed on ECO databases only (run record Release 1.2).
 * ASAP7 has no current-density limits in its technology LEF, so that own check
   has nothing to judge there.
 * ASAP7 detailed routing takes about two hours on 7 threads, so an ASAP7 ECO
