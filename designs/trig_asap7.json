@@ -64,16 +64,16 @@
     "plusargs": [
       "+test=workload +reg_period_ns=10",
       "+test=modes +reg_period_ns=10",
-      "+test=gaps +reg_period_ns=10",
-      "+test=jumps +reg_period_ns=10",
+      "+test=gaps+jumps +reg_period_ns=10",
       "+test=long +reg_period_ns=10",
       "+test=commit +reg_period_ns=10",
       "+test=core_reset +reg_period_ns=10",
       "+test=reg_reset +reg_period_ns=10",
-      "+test=overrun +reg_period_ns=10",
-      "+test=registers +reg_period_ns=10",
+      "+test=registers+overrun +reg_period_ns=10",
       "+test=random +seed=1 +reg_period_ns=10",
-      "+test=random +seed=2 +reg_period_ns=10"
+      "+test=random +seed=2 +reg_period_ns=10",
+      "+test=cut_commit+cut_commit_traffic +period_ns=5.333 +reg_period_ns=19.98",
+      "+test=cut_commit_traffic +period_ns=3 +reg_period_ns=1.3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,9 +9,14 @@ the interface alone. It processes each valid block sample by sample, keeps the
 window bits, open event, holdoff and counts as plain variables, and delays each
 block's outputs by 15 cycles. It also models the register side and the two-flop
 crossings edge by edge, so it knows the block at which each load takes effect
-and the cycle of every ``reg_ack``. It follows the handshakes through resets of
-either domain at any phase, so no part of any run is left unchecked. The two
-clocks' edges never coincide in the bench: ``clk_reg`` is offset by 0.173 ns.
+and the cycle of every ``reg_ack``. It follows the handshakes, the flush after
+a register reset among them, through resets of either domain at any phase. The
+only outputs that it leaves unpredicted are the marks of blocks that a register
+reset leaves judged with a mix of settings, and the counts after them until the
+run reads them back (see Register reset during a load). The two clocks' edges
+never coincide in the bench: ``clk_reg`` is offset by 0.173 ns. Each run starts
+with both domains in reset, and its first status read waits until the first
+load is complete; accesses during that load are left to the reset runs.
 
 Runs
 ====
@@ -58,9 +63,29 @@ Runs
        ``EVENT_INDEX``, status reads on a running core
    * - ``random`` (two seeds)
      - random settings, signals, gaps, commits and reads
+   * - ``cut_commit`` (``clk_core`` 5.333 ns, ``clk_reg`` 19.98 ns)
+     - a register reset of three cycles at every ``clk_reg`` edge of a
+       ``COMMIT``'s load, from its marker's first core cycles to past the last
+       stage copy, on a steady input, the first case aimed at the fault of the
+       old marker answering the next load; then a crossing of the committed
+       lower threshold, which must give no event and no mark, and the shadow
+       registers and counts read back (see Register reset during a load)
+   * - ``cut_commit_traffic`` (5.333 ns, 19.98 ns)
+     - the same with samples crossing the thresholds of both settings
+       throughout, through the blocks of the cut load; ``MARK_COUNT`` against
+       the marks that left the block
+   * - ``cut_commit_traffic`` (3 ns, 1.3 ns)
+     - the same with ``clk_reg`` faster than ``clk_core``, from a reset before
+       the marker on, so that the load of the reset values waits behind the
+       abandoned marker
 
-Every run prints ``FIGURE latency_cycles``, measured from the data (15 in every
-run), and the workload prints ``FIGURE samples_per_cycle`` (16).
+Sign-off takes at most twelve runs from a bench list, so some tests share a
+run: ``gaps+jumps``, ``registers+overrun`` and
+``cut_commit+cut_commit_traffic`` (at 5.333 ns and 19.98 ns) run one after the
+other in one simulation, each with its own watchdog budget. The cut commit runs
+keep the clocks given here on both levels. Every run prints ``FIGURE
+latency_cycles``, measured from the data (15 in every run), and the workload
+prints ``FIGURE samples_per_cycle`` (16).
 
 Latency in every trigger mode
 =============================
@@ -78,12 +103,14 @@ refused, and the latency of the marked blocks. That latency was 15 in every
 combination that marked.
 
 The table gives the marks of each combination, run by run, on the ASAP7
-clocks. Mode 0 gives no candidate, so its cells check that no mark appears.
-Every cell of modes 1 to 7 has marks in ``modes`` and in most of the other runs
-listed. A run listed with no marks used the combination without a candidate
-getting through. In ``modes`` each cell of modes 1 to 7 with holdoff also has
-candidates dropped by the holdoff (1 to 40 blocks), and each cell with the
-slope rule has candidates refused by it (3 to 45 blocks).
+clocks. The cut commit runs are counted at their own clocks,
+``cut_commit+cut_commit_traffic`` first, and without the blocks judged with a
+mix of settings. Mode 0 gives no candidate, so its cells check that no
+mark appears. Every cell of modes 1 to 7 has marks in ``modes`` and in most of
+the other runs listed. A run listed with no marks used the combination without
+a candidate getting through. In ``modes`` each cell of modes 1 to 7 with
+holdoff also has candidates dropped by the holdoff (1 to 40 blocks), and each
+cell with the slope rule has candidates refused by it (3 to 45 blocks).
 
 .. list-table:: Marks by mode, slope rule and holdoff (ASAP7 clocks)
    :header-rows: 1
@@ -97,7 +124,7 @@ slope rule has candidates refused by it (3 to 45 blocks).
    * - 0
      - off
      - 0
-     - ``core_reset`` (0), ``modes`` (0), ``random`` seed 1 (0), ``random`` seed 2 (0), ``reg_reset`` (0)
+     - ``core_reset`` (0), ``cut_commit+cut_commit_traffic`` (0), ``cut_commit_traffic`` (0), ``modes`` (0), ``random`` seed 1 (0), ``random`` seed 2 (0), ``reg_reset`` (0)
      - ``modes`` (0)
    * - 0
      - off
@@ -107,7 +134,7 @@ slope rule has candidates refused by it (3 to 45 blocks).
    * - 1
      - edge, entry
      - 0
-     - ``commit`` (1), ``core_reset`` (275), ``gaps`` (2), ``jumps`` (2), ``modes`` (20), ``overrun`` (9), ``random`` seed 1 (42), ``workload`` (199)
+     - ``commit`` (1), ``core_reset`` (275), ``cut_commit+cut_commit_traffic`` (368), ``cut_commit_traffic`` (152), ``gaps`` (2), ``jumps`` (2), ``modes`` (20), ``overrun`` (9), ``random`` seed 1 (42), ``workload`` (199)
      - ``modes`` (6), ``random`` seed 2 (18)
    * - 1
      - edge, entry
@@ -127,7 +154,7 @@ slope rule has candidates refused by it (3 to 45 blocks).
    * - 3
      - edge, either
      - 0
-     - ``commit`` (0), ``core_reset`` (436), ``modes`` (43), ``overrun`` (2368), ``reg_reset`` (2), ``registers`` (2107), ``workload`` (230)
+     - ``commit`` (0), ``core_reset`` (436), ``cut_commit+cut_commit_traffic`` (3295), ``cut_commit_traffic`` (983), ``modes`` (43), ``overrun`` (2368), ``reg_reset`` (2), ``registers`` (2107), ``workload`` (230)
      - ``modes`` (16), ``random`` seed 1 (38), ``reg_reset`` (50), ``workload`` (134)
    * - 3
      - edge, either
@@ -347,11 +374,138 @@ a core reset, the request falls unanswered, and the core's load after the reset
 on the old request makes it ready. The interface states both (sections Crossing
 timing and Requests that meet), and the model does the same.
 
+Register reset during a load
+============================
+
+A register reset that begins while a load's marker is in flight changes the
+shadow registers under it. The stage copies that the marker has passed hold the
+new settings, and those still ahead of it take the reset values. The
+specification leaves the blocks of such a load free up to the load of the reset
+values that follows (section Resets). The flush handshake (interface
+specification, section Crossing timing) gives that load a marker of its own, and
+stage 5 interpolates with the thresholds of the stage 1 copy.
+
+The model takes a load as cut when the register reset begins before the core
+edge c + 13 of its marker, edge c being the one that captured the marked block.
+From the marked block to the block before the next marker, the bench checks:
+
+* the sample path, as in every cycle, and no mark on an empty block;
+* no ``trg_lane`` or ``trg_frac`` without a mark, but not the mark itself;
+* the RTL's own assertions, among them the interpolator's, which needs T to
+  lie between x0 and x1;
+* ``MARK_COUNT``, read back after these blocks, against the marks that left the
+  block.
+
+The window bits in ``STATUS`` are not compared from the first valid block of
+the mix to the next marker. The counts and the event log are not compared from
+there until the run reads them back and hands them to the model, once the
+blocks of the mix have passed stage 13. Every block from the next marker on is
+compared in full, so no block after the load of the reset values can be judged
+with anything else. A register reset before the marker is put on a block leaves
+no mix: a marker that the core still puts on for the old request takes the
+reset values at every stage, and the model predicts those blocks.
+
+Each case of the cut commit runs starts with the core on settings a
+(``MODE`` 3, L = -100, U = 100, H = 10) and settings b (``MODE`` 1, L = -200,
+U = 200, H = 10) in the shadow registers. A ``COMMIT`` is accepted at
+``clk_reg`` edge a, and ``rst_reg_n`` falls for three cycles so that the
+register domain is in reset from edge a + 1 + d, for d = 0, 1, 2 and so on,
+each at four phases of ``clk_core`` when ``clk_reg`` is the slower clock. The
+requester drops the ``COMMIT`` with the reset. After the load of the reset
+values, the shadow registers must read their reset values, and samples that
+cross b's thresholds must give no event (the write index in ``STATUS`` stays)
+and no mark (``MARK_COUNT`` stays). ``cut_commit`` holds the input steady and
+crosses b's lower threshold (-300, then 0) 600 core cycles after the load;
+``cut_commit_traffic`` sends ramps and steps across both windows throughout.
+Each run fails if its cases miss a reset 0.75 to 4.5 core cycles after the
+marker, or 9 to 13 cycles after it, where the marker has passed the mode copy
+but not every copy.
+
+The old marker can answer the load of the reset values only if a port without
+the flush raises that load's request early enough for the core to see it by
+edge c + 14. After the shortest reset that is the case when four ``clk_reg``
+cycles are shorter than 15 ``clk_core`` cycles. At 5.333 ns against 20 ns they
+are 15.0009 cycles, so the request is seen at edge c + 15 at the earliest.
+``cut_commit`` therefore runs ``clk_reg`` at 19.98 ns, 0.1% fast, and aims its
+first case at a ``COMMIT`` phase at which the two meet; it fails if it finds
+none. ``cut_commit_traffic`` runs at the IHP clocks, where the mix of the cut
+load shows, and at 3 ns against 1.3 ns, where the flush is short and the load
+of the reset values waits behind the abandoned marker.
+
+.. list-table:: Cut commit runs (both levels alike)
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - run
+     - with the flush handshake
+     - before it (commit 6e351eb), first failing line
+   * - ``cut_commit``
+     - pass; 28 cases, 16 cut loads, 12 abandoned markers, 567 blocks judged
+       with a mix, no mark
+     - ``[16447000] %Error: interpolator.sv:115: Assertion failed in
+       trig_tb.dut.u_front.g_interpolator[0].u_interpolator``, at the crossing
+       of b's lower threshold in the aimed case (reset 0.75 core cycles after
+       the marker), whose old marker had answered the load of the reset
+       values
+   * - ``cut_commit_traffic`` (5.333 ns, 19.98 ns), in the same run
+     - pass; 28 cases, 16 cut loads, 12 abandoned markers, 568 blocks judged
+       with a mix, 173 marks among them
+     - the run stops at ``cut_commit``'s line above. Run alone at the same
+       clocks: ``[12303000] %Error: interpolator.sv:115: Assertion failed in
+       trig_tb.dut.u_front.g_interpolator[0].u_interpolator``; at 20 ns,
+       ``[6986000]``, at edge c + 6 of the first case (reset 1.5 core cycles
+       after the marker)
+   * - ``cut_commit_traffic`` (3 ns, 1.3 ns)
+     - pass; 44 cases, 30 cut loads, 533 blocks judged with a mix, 140 marks;
+       32 abandoned markers, 15 of them with the next load's request seen
+     - ``[15657000] %Error: interpolator.sv:115: Assertion failed in
+       trig_tb.dut.u_front.g_interpolator[0].u_interpolator``, at edge c + 6
+       of the case with d = 5 (reset 0.5 core cycles after the marker)
+
+The runs were ``signoff run signoff/trig_ihp.toml --only lock,design,bench`` and
+the same for ``trig_asap7``, once with the flush handshake and once with the RTL
+of commit 6e351eb, the bench being the same. On that RTL, ``reg_reset`` fails
+too (``BENCH FAIL t=5760000 core_edge=1080 reg_edge=288: reg_ack 1, expected 0
+(port state PORT_IDLE)`` on the IHP clocks), since without the flush the port
+takes a request held through a register reset earlier than the interface now
+states. The other nine runs pass on it.
+
 Results
 =======
 
-Run on the frozen RTL (unchanged since commit f1f56a7) with the bench described
-here:
+With the flush handshake in the RTL and the bench described here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ASAP7 list
+     - IHP list
+   * - runs passed
+     - 12 of 12
+     - 12 of 12
+   * - RTL simulation of all runs
+     - 3.8 s
+     - 3.3 s
+   * - coverage
+     - passed (3 of 3 items)
+     - not run
+   * - mutants
+     - 28 of 30 drawn over all modules, 20 of 20 in control logic
+     - not run
+
+The commands were ``signoff run signoff/trig_asap7.toml --only
+design,bench``, ``--only coverage`` and ``--only mutants``, and ``signoff run
+signoff/trig_ihp.toml --only design,bench``. The gate-level runs of this bench
+are part of each level's sign-off run. The mutants drawn in the new logic, the
+flush request, the abandoned flag and the condition that makes the core ready,
+were all caught, and the two survivors are those listed under Weaknesses. The
+workload's window for power starts later, at 1,670 ns on the IHP clocks
+(1,574 ns before) and at 704 ns on the ASAP7 clocks (654 ns before), since the
+first load waits for the flush and the first status read waits for that load.
+
+Before the flush handshake, on the frozen RTL (unchanged since commit f1f56a7)
+with the bench as it then was:
 
 .. list-table::
    :header-rows: 1
@@ -408,9 +562,20 @@ These are known and listed here rather than hidden:
   for every requester that follows the protocol. The interface does not state
   what a requester that changes the address in mid-transfer reads, so no run
   does that.
-* During a register reset in the middle of a commit the input is idle, so the
-  mix of old values and reset values that the cut load may leave is never
-  observed. Only its bound, the load that follows the reset, is checked.
+* The bench does not predict the mix of old values and reset values that a
+  load cut by a register reset leaves. It checks only the bounds listed under
+  Register reset during a load, so any marks within those blocks pass.
+* The old marker answering the load of the reset values cannot happen at the
+  IHP clocks exactly, so ``cut_commit`` shows it with ``clk_reg`` 0.1% fast.
+* No run places a core reset during a flush.
+* Some terms of the flush logic guard against what a zero-delay simulation
+  never shows: wire skew and metastability between two synchronizers that
+  change at the same edge. Mutations that remove ``~flush_seen`` from the
+  conditions that put a marker on a block, take a snapshot or end a load, or
+  ``~flush_wait`` from the acceptance of a ``COMMIT`` or a status read, were
+  tried by hand and survive every run. In simulation the load and snapshot
+  requests fall at the very edge at which the flush request rises, and the
+  port cannot start a load or read before the automatic load after the reset.
 * ``long`` now takes about three fifths of the bench's simulation time, which
   the gate-level runs repeat.
 

@@ -51,6 +51,7 @@ package trig_model_pkg;
     int             holdoff;
     bit             held;
     bit             refused;
+    bit             free;
   } block_t;
 
   typedef enum int {
@@ -354,17 +355,27 @@ package trig_model_pkg;
     longint core_edge;
     longint core_last_reset;
     bit     running, ready;
-    bit     load_req_s1, load_req_s2, snap_req_s1, snap_req_s2;
+    bit     load_req_s1, load_req_s2, snap_req_s1, snap_req_s2, flush_req_s1, flush_req_s2;
     int     load_phase;
     longint marker_edge;
-    bit     load_answer, snap_answer;
+    bit     load_answer, snap_answer, flush_answer;
+    bit     abandoned;
     bit     accepted;
     block_t pipe[RING];
     bit     hist_lower_bit[RING], hist_lower_known[RING], hist_upper_bit[RING], hist_upper_known[RING];
     int     hist_write_index[RING], hist_overrun[RING], hist_marks[RING];
     int unsigned hist_entry[RING][32];
     bit     hist_entry_valid[RING][32];
+    bit     hist_window_free[RING], hist_counts_free[RING];
     int unsigned snap_status, snap_entry, snap_overrun, snap_marks;
+    int unsigned snap_status_mask, snap_entry_mask, snap_overrun_mask, snap_marks_mask;
+
+    // Blocks judged with a mix of settings: from the marker of a load that a register reset cut
+    // before the marker had passed every stage copy, until the next marker. The window bits are
+    // free after a valid block of that kind until the next marker, and the counts and the event
+    // file until the bench reads them back (adopt_counts).
+    bit     mixed, window_free, counts_free;
+    int     abandoned_markers, mixed_loads, abandoned_under_request;
 
     // loads begun by a marker, answered, and begun by the port on its own, and whether the port
     // had seen the load answer when the last core reset began
@@ -383,11 +394,13 @@ package trig_model_pkg;
     longint      reg_edge;
     bit          running_s1, running_s2, ready_s1, ready_s2;
     bit          load_answer_s1, load_answer_s2, snap_answer_s1, snap_answer_s2;
+    bit          flush_answer_s1, flush_answer_s2;
     shadow_t     shadow;
     shadow_t     load_settings;
     int          event_index;
     port_state_t state;
     bit          load_req, snap_req, reset_load_due, load_is_commit, hold_until_ready;
+    bit          flush_req, flush_wait;
     int          snap_addr;
 
     bit          exp_ack;
@@ -415,16 +428,30 @@ package trig_model_pkg;
       load_req_s2       = 0;
       snap_req_s1       = 0;
       snap_req_s2       = 0;
+      flush_req_s1      = 1;
+      flush_req_s2      = 1;
       load_phase        = 0;
       marker_edge       = 0;
       load_answer       = 0;
       snap_answer       = 0;
+      flush_answer      = 0;
+      abandoned         = 0;
+      mixed             = 0;
+      window_free       = 0;
+      counts_free       = 0;
+      abandoned_markers = 0;
+      mixed_loads       = 0;
+      abandoned_under_request = 0;
       accepted          = 0;
       snap_status       = 0;
       snap_entry        = 0;
       snap_overrun      = 0;
       snap_marks        = 0;
-      flush_pipe();
+      snap_status_mask  = '1;
+      snap_entry_mask   = '1;
+      snap_overrun_mask = '1;
+      snap_marks_mask   = '1;
+      clear_pipe();
       for (int i = 0; i < RING; i++) record_status(i);
       exp_out_valid  = 0;
       exp_trg_valid  = 0;
@@ -447,6 +474,8 @@ package trig_model_pkg;
       load_answer_s2 = 0;
       snap_answer_s1 = 0;
       snap_answer_s2 = 0;
+      flush_answer_s1 = 0;
+      flush_answer_s2 = 0;
       reset_shadow();
       load_settings  = shadow;
       state          = PORT_IDLE;
@@ -455,6 +484,8 @@ package trig_model_pkg;
       reset_load_due = 1;
       load_is_commit = 0;
       hold_until_ready = 0;
+      flush_req      = 1;
+      flush_wait     = 1;
       snap_addr      = 0;
       exp_ack        = 0;
       exp_rdata      = 0;
@@ -472,7 +503,7 @@ package trig_model_pkg;
       event_index = 0;
     endfunction
 
-    function void flush_pipe();
+    function void clear_pipe();
       for (int i = 0; i < RING; i++) begin
         pipe[i].valid = 0;
         pipe[i].data  = '0;
@@ -485,6 +516,7 @@ package trig_model_pkg;
         pipe[i].holdoff = 0;
         pipe[i].held  = 0;
         pipe[i].refused = 0;
+        pipe[i].free  = 0;
       end
     endfunction
 
@@ -497,6 +529,8 @@ package trig_model_pkg;
       hist_write_index[k] = core.write_index;
       hist_overrun[k]     = core.overrun_count;
       hist_marks[k]       = core.mark_count;
+      hist_window_free[k] = window_free;
+      hist_counts_free[k] = counts_free;
       for (int i = 0; i < 32; i++) begin
         hist_entry[k][i]       = core.file_entry[i];
         hist_entry_valid[k][i] = core.file_valid[i];
@@ -519,14 +553,48 @@ package trig_model_pkg;
     function void take_snapshot(longint s);
       int w = status_slot(s, STAGE_WINDOW);
       int f = status_slot(s, STAGE_FILE);
+      int o = status_slot(s, STAGE_OVERRUN);
+      int m = status_slot(s, STAGE_MARKS);
       snap_status  = status_word(hist_write_index[f], hist_lower_bit[w], hist_lower_known[w],
                                  hist_upper_bit[w], hist_upper_known[w]);
-      snap_overrun = hist_overrun[status_slot(s, STAGE_OVERRUN)];
+      snap_overrun = hist_overrun[o];
       if (event_index < depth)
         snap_entry = (int'(hist_entry_valid[f][event_index]) << 31) | hist_entry[f][event_index];
       else
         snap_entry = 0;
-      snap_marks   = hist_marks[status_slot(s, STAGE_MARKS)];
+      snap_marks   = hist_marks[m];
+
+      // what a mix of settings may have changed is not compared
+      snap_status_mask  = '1;
+      if (hist_window_free[w]) snap_status_mask &= ~32'hF;
+      if (hist_counts_free[f]) snap_status_mask &= ~32'h1F00;
+      snap_entry_mask   = hist_counts_free[f] ? 0 : '1;
+      snap_overrun_mask = hist_counts_free[o] ? 0 : '1;
+      snap_marks_mask   = hist_counts_free[m] ? 0 : '1;
+    endfunction
+
+    // The counts and the event file as read back after blocks judged with a mix of settings, once
+    // no block of that kind is left in the pipeline and no event can change them.
+    function void adopt_counts(int unsigned status, int unsigned overrun, int unsigned marks,
+                               int unsigned entries[32]);
+      core.write_index   = (status >> 8) & 'h1F;
+      core.overrun_count = overrun & 'hFFFF;
+      core.mark_count    = marks & 'hFFFF;
+      for (int i = 0; i < 32; i++) begin
+        core.file_valid[i] = i < depth ? entries[i][31] : 0;
+        core.file_entry[i] = i < depth ? entries[i] & 'h3FF_FFFF : 0;
+      end
+      counts_free = 0;
+      for (int k = 0; k < RING; k++) begin
+        hist_write_index[k] = core.write_index;
+        hist_overrun[k]     = core.overrun_count;
+        hist_marks[k]       = core.mark_count;
+        hist_counts_free[k] = 0;
+        for (int i = 0; i < 32; i++) begin
+          hist_entry[k][i]       = core.file_entry[i];
+          hist_entry_valid[k][i] = core.file_valid[i];
+        end
+      end
     endfunction
 
     // what a status read shows once the input has been idle for a while
@@ -543,6 +611,7 @@ package trig_model_pkg;
     function void core_clock(bit rst_pin, bit in_valid, logic [159:0] in_data, int tag);
       bit in_reset   = !core_rst_s2;
       bit ready_pre  = ready;
+      bit flush_seen = flush_req_s2;
       bit marker     = 0;
       bit trg;
       int lane, frac, slot;
@@ -559,12 +628,17 @@ package trig_model_pkg;
         core_defined = 1;
         core_last_reset = core_edge;
         core.reset();
-        running     = 0;
-        ready       = 0;
-        load_phase  = 0;
-        load_answer = 0;
-        snap_answer = 0;
-        flush_pipe();
+        running      = 0;
+        ready        = 0;
+        load_phase   = 0;
+        load_answer  = 0;
+        snap_answer  = 0;
+        flush_answer = 0;
+        abandoned    = 0;
+        mixed        = 0;
+        window_free  = 0;
+        counts_free  = 0;
+        clear_pipe();
         exp_out_valid  = 0;
         exp_trg_valid  = 0;
         exp_trg_lane   = 0;
@@ -574,7 +648,8 @@ package trig_model_pkg;
       end else begin
         // load handshake, core side
         case (load_phase)
-          0: if (load_req_s2) begin
+          // no marker while the flush is seen
+          0: if (load_req_s2 && !flush_seen) begin
                markers++;
                marker      = 1;
                marker_edge = core_edge;
@@ -582,12 +657,23 @@ package trig_model_pkg;
              end
           // The load is complete once the marker has passed stage 13, which makes the core ready
           // even when the request has fallen meanwhile and gets no answer (a register reset, or a
-          // request seen again after a core reset that came after the answer).
+          // request seen again after a core reset that came after the answer). A marker that a
+          // flush abandoned, or that passes while the flush is seen, does neither.
           1: if (core_edge == marker_edge + 14) begin
-               load_answer = load_req_s2;
-               answers    += int'(load_req_s2);
-               ready       = 1;
-               load_phase  = load_req_s2 ? 2 : 0;
+               bit done = !abandoned && !flush_seen;
+               if (done) begin
+                 load_answer = load_req_s2;
+                 answers    += int'(load_req_s2);
+                 ready       = 1;
+               end else begin
+                 // a port without the flush takes it for the answer when the next request is seen
+                 abandoned_markers++;
+                 abandoned_under_request += int'(load_req_s2);
+               end
+               abandoned  = 0;
+               load_phase = done && load_req_s2 ? 2 : 0;
+             end else if (flush_seen) begin
+               abandoned = 1;
              end
           2: if (!load_req_s2) begin
                load_answer = 0;
@@ -597,8 +683,16 @@ package trig_model_pkg;
         endcase
 
         // the block captured at this edge
-        if (marker) core.commit(load_settings);
+        if (marker) begin
+          core.commit(load_settings);
+          mixed       = 0;
+          window_free = 0;
+        end
         core.process(in_valid, in_data, trg, lane, frac);
+        if (mixed && in_valid) begin
+          window_free = 1;
+          counts_free = 1;
+        end
         slot = int'(core_edge % RING);
         pipe[slot].valid = in_valid;
         pipe[slot].data  = in_data;
@@ -611,17 +705,19 @@ package trig_model_pkg;
         pipe[slot].holdoff = core.holdoff_setting;
         pipe[slot].held  = core.held;
         pipe[slot].refused = core.refused;
+        pipe[slot].free  = mixed;
         accepted = in_valid;
 
-        // status snapshot
-        if (!snap_answer && snap_req_s2 && ready_pre) begin
+        // status snapshot, none while the flush is seen
+        if (!snap_answer && snap_req_s2 && ready_pre && !flush_seen) begin
           take_snapshot(core_edge);
           snap_answer = 1;
         end else if (snap_answer && !snap_req_s2) begin
           snap_answer = 0;
         end
 
-        running = 1;
+        running      = 1;
+        flush_answer = flush_seen;
 
         // output register
         b = pipe[int'((core_edge - LATENCY) % RING)];
@@ -639,10 +735,12 @@ package trig_model_pkg;
 
       record_status(core_edge);
 
-      load_req_s2 = load_req_s1;
-      load_req_s1 = load_req;
-      snap_req_s2 = snap_req_s1;
-      snap_req_s1 = snap_req;
+      load_req_s2  = load_req_s1;
+      load_req_s1  = load_req;
+      snap_req_s2  = snap_req_s1;
+      snap_req_s1  = snap_req;
+      flush_req_s2 = flush_req_s1;
+      flush_req_s1 = flush_req;
     endfunction
 
     // ---------------------------------------------------------------- clk_reg edge
@@ -669,6 +767,7 @@ package trig_model_pkg;
       reg_edge++;
       reg_rst_s2 = reg_rst_s1;
       reg_rst_s1 = rst_pin;
+      if (in_reset && !reg_in_reset) register_reset_begins();
       reg_in_reset = in_reset;
 
       core_read    = req && !write && is_core_status(addr);
@@ -683,6 +782,8 @@ package trig_model_pkg;
         snap_req       = 0;
         reset_load_due = 1;
         hold_until_ready = 0;
+        flush_req      = 1;
+        flush_wait     = 1;
         exp_ack        = 0;
         exp_rdata      = 0;
         exp_rdata_mask = '1;
@@ -696,7 +797,8 @@ package trig_model_pkg;
             if (load_answer_s2 || snap_answer_s2) begin
               // not idle until both answers are seen low
             end else if ((reset_load_due || !ready_s2) && running_s2) begin
-              start_load(0);
+              // a local access waits behind this load, and the load behind the flush
+              if (!flush_wait) start_load(0);
             end else if (hold_until_ready) begin
               // a core reset came after the core answered: nothing until it is ready again
             end else if (local_access) begin
@@ -710,9 +812,9 @@ package trig_model_pkg;
                 event_index = wdata & 'h1F;
               end
               state = PORT_LOCAL_ACK;
-            end else if (commit_write && running_s2) begin
+            end else if (commit_write && running_s2 && !flush_wait) begin
               start_load(1);
-            end else if (core_read && ready_s2) begin
+            end else if (core_read && ready_s2 && !flush_wait) begin
               snap_req    = 1;
               snap_addr   = addr;
               state       = PORT_SNAP;
@@ -740,10 +842,22 @@ package trig_model_pkg;
             snap_req = 0;
             exp_ack  = 1;
             case (snap_addr)
-              A_STATUS:  exp_rdata = snap_status;
-              A_OVERRUN: exp_rdata = snap_overrun;
-              A_MARKS:   exp_rdata = snap_marks;
-              default: exp_rdata = snap_entry;
+              A_STATUS: begin
+                exp_rdata      = snap_status;
+                exp_rdata_mask = snap_status_mask;
+              end
+              A_OVERRUN: begin
+                exp_rdata      = snap_overrun;
+                exp_rdata_mask = snap_overrun_mask;
+              end
+              A_MARKS: begin
+                exp_rdata      = snap_marks;
+                exp_rdata_mask = snap_marks_mask;
+              end
+              default: begin
+                exp_rdata      = snap_entry;
+                exp_rdata_mask = snap_entry_mask;
+              end
             endcase
             state = PORT_SNAP_ACK;
           end
@@ -752,6 +866,10 @@ package trig_model_pkg;
           PORT_SNAP_LOW: if (!snap_answer_s2) state = PORT_IDLE;
           default: state = PORT_IDLE;
         endcase
+
+        // flush handshake, register side
+        flush_wait = flush_wait && (flush_req || flush_answer_s2);
+        flush_req  = flush_req && !flush_answer_s2;
       end
 
       // These synchronizers keep sampling through a register reset. An access in the first cycle
@@ -764,10 +882,35 @@ package trig_model_pkg;
       load_answer_s1 = load_answer;
       snap_answer_s2 = snap_answer_s1;
       snap_answer_s1 = snap_answer;
+      flush_answer_s2 = flush_answer_s1;
+      flush_answer_s1 = flush_answer;
     endfunction
 
+    // First clk_reg edge of a register reset. The shadow registers take their reset values here,
+    // so a marker in flight copies them at every stage it has not reached yet, and a marker still
+    // to come for the old request copies them at every stage.
+    function void register_reset_begins();
+      if (load_phase == 1 && core_edge < marker_edge + 13) begin
+        bit valid_seen = 0;
+        mixed_loads++;
+        mixed = 1;
+        for (longint e = marker_edge; e <= core_edge; e++) begin
+          int k = int'(e % RING);
+          pipe[k].free = 1;
+          valid_seen |= pipe[k].valid;
+          hist_window_free[k] = valid_seen;
+          hist_counts_free[k] = valid_seen || counts_free;
+        end
+        window_free = valid_seen;
+        counts_free = valid_seen || counts_free;
+      end else if (load_phase == 0) begin
+        foreach (load_settings[i]) load_settings[i] = reset_value(i);
+      end
+    endfunction
+
+    // a load due after a register reset keeps the port busy through the flush
     function bit port_busy();
-      return state != PORT_IDLE || load_req || snap_req;
+      return state != PORT_IDLE || load_req || snap_req || (running_s2 && (flush_wait || reset_load_due));
     endfunction
 
     function bit load_in_progress();

@@ -57,6 +57,7 @@ module trig_tb;
   longint core_ps, reg_ps;
   real    ratio;
   longint edge_budget;
+  longint budget_base;
 
   trig_model    model;
   trig_stimulus stim;
@@ -78,6 +79,7 @@ module trig_tb;
   bit     throughput_window;
   longint throughput_cycles, throughput_blocks;
   int     marks_seen;
+  int     mixed_blocks_seen, mixed_marks_seen;
   int     expectations_checked;
 
   // tallies for each mode, slope rule and holdoff (zero or not)
@@ -89,6 +91,15 @@ module trig_tb;
   longint last_core_rise, last_reg_rise;
   longint reset_begin_ps;
   bit     core_was_in_reset;
+  longint reg_reset_begin_ps;
+  bit     reg_was_in_reset;
+  longint marker_ps[$];
+
+  // input kept busy by a process of its own while a run waits on the register port
+  typedef enum int {FEED_NONE, FEED_LEVEL, FEED_CROSSING} feed_t;
+  feed_t  feed_kind;
+  int     feed_level;
+  int     feed_part;
 
   // register requests
   typedef struct {
@@ -155,6 +166,7 @@ module trig_tb;
       last_core_rise = now_ps();
       if (last_reg_rise == last_core_rise) fail("clock edges coincide");
       model.core_clock(rst_core_n, smp_in_valid, smp_in_data, in_tag);
+      if (model.markers > marker_ps.size()) marker_ps.push_back(last_core_rise);
       if (model.core_in_reset && !core_was_in_reset) reset_begin_ps = last_core_rise;
       core_was_in_reset = model.core_in_reset;
       if (model.core_in_reset) begin
@@ -164,7 +176,8 @@ module trig_tb;
         capture_edge.push_back(model.core_edge);
         capture_data.push_back(smp_in_data);
       end
-      if (model.core_edge > edge_budget) begin
+      // Each test's budget counts from its own start
+      if (model.core_edge - budget_base > edge_budget) begin
         fail($sformatf("watchdog: %0d core cycles without finishing", edge_budget));
         $display("BENCH FAIL watchdog");
         $finish;
@@ -199,7 +212,7 @@ module trig_tb;
     function automatic void tally_cell(int latency);
       block_t b = model.exp_block;
       int c;
-      if (!model.exp_out_valid) return;
+      if (!model.exp_out_valid || b.free) return;
       c = 4 * b.mode + 2 * int'(b.slope_rule) + int'(b.holdoff != 0);
       cell_blocks[c]++;
       if (b.held) cell_held[c]++;
@@ -217,12 +230,22 @@ module trig_tb;
         fail($sformatf("smp_out_valid %b, expected %b", smp_out_valid, model.exp_out_valid));
       if (model.exp_data_known && smp_out_data !== model.exp_out_data)
         fail($sformatf("smp_out_data %h, expected %h", smp_out_data, model.exp_out_data));
-      if (trg_valid !== model.exp_trg_valid)
-        fail($sformatf("trg_valid %b, expected %b (expected lane %0d fraction %0d)", trg_valid,
-                       model.exp_trg_valid, model.exp_trg_lane, model.exp_trg_frac));
-      if (trg_lane !== 4'(model.exp_trg_lane) || trg_frac !== 5'(model.exp_trg_frac))
-        fail($sformatf("trg_lane/trg_frac %0d/%0d, expected %0d/%0d", trg_lane, trg_frac,
-                       model.exp_trg_lane, model.exp_trg_frac));
+      if (model.exp_out_valid && model.exp_block.free) begin
+        // a block judged with a mix of settings: any mark of its own, none on an empty block
+        mixed_blocks_seen++;
+        if (trg_valid === 1'b1) mixed_marks_seen++;
+        if (trg_valid !== 1'b0 && trg_valid !== 1'b1)
+          fail($sformatf("trg_valid %b on a block judged with a mix of settings", trg_valid));
+        if (trg_valid !== 1'b1 && (trg_lane !== 4'd0 || trg_frac !== 5'd0))
+          fail($sformatf("trg_lane/trg_frac %0d/%0d without a mark", trg_lane, trg_frac));
+      end else begin
+        if (trg_valid !== model.exp_trg_valid)
+          fail($sformatf("trg_valid %b, expected %b (expected lane %0d fraction %0d)", trg_valid,
+                         model.exp_trg_valid, model.exp_trg_lane, model.exp_trg_frac));
+        if (trg_lane !== 4'(model.exp_trg_lane) || trg_frac !== 5'(model.exp_trg_frac))
+          fail($sformatf("trg_lane/trg_frac %0d/%0d, expected %0d/%0d", trg_lane, trg_frac,
+                         model.exp_trg_lane, model.exp_trg_frac));
+      end
       if (trg_valid === 1'b1) marks_seen++;
 
       if (model.exp_out_valid && model.exp_tag >= 0) check_expectation(model.exp_tag);
@@ -255,6 +278,8 @@ module trig_tb;
       last_reg_rise = now_ps();
       if (last_reg_rise == last_core_rise) fail("clock edges coincide");
       model.reg_clock(rst_reg_n, reg_req, reg_write, int'(reg_addr), reg_wdata);
+      if (model.reg_in_reset && !reg_was_in_reset) reg_reset_begin_ps = last_reg_rise;
+      reg_was_in_reset = model.reg_in_reset;
     endfunction
 
     function automatic void reg_drive();
@@ -457,6 +482,9 @@ module trig_tb;
       core_reset_pin(1'b0);
       reg_reset_pin(1'b0);
       reg_cycles(6);
+      // With clk_reg faster than clk_core, the register side could leave reset before it has seen
+      // the core in reset, and take the core's flags before their reset for its first load.
+      while (!model.core_in_reset || last_reg_rise < reset_begin_ps + 3 * reg_ps) @(reg_tick);
       reg_reset_pin(1'b1);
       reg_cycles(4);
       begin
@@ -468,6 +496,9 @@ module trig_tb;
       end
       @(core_tick);
       core_reset_pin(1'b1);
+      // Accesses made during the first load are left to the reset runs, so that a run whose
+      // RTL starts that load at another edge still begins in step with the model.
+      while (!model.ready_s2 || model.port_busy()) @(reg_tick);
       begin
         int unsigned status;
         read_reg(A_STATUS, status);
@@ -1574,6 +1605,217 @@ module trig_tb;
       dump_event_log();
     endtask
 
+    // ------------------------------------------------------------------------------ cut commits
+    // Ramps and steps across the windows of both settings of the cut commit runs, several events
+    // in most blocks and fractions of every size.
+    function automatic void crossing_signal(int part);
+      stim.ramp(-300, 300, 37 + part % 11);
+      stim.hold(300, 3 + part % 4);
+      stim.ramp(300, -300, 21 + part % 7);
+      stim.hold(-300, 2 + part % 3);
+      stim.square(-300, 300, 7 + part % 5, 40);
+      stim.samples('{-300, 0, -300, 250, -150, 300});
+    endfunction
+
+    task automatic feed_input();
+      forever begin
+        @(core_tick);
+        case (feed_kind)
+          FEED_LEVEL:    if (stim.segs.size() < 2) stim.hold(feed_level, 16 * 8);
+          FEED_CROSSING: if (stim.segs.size() < 12) crossing_signal(feed_part++);
+          default: ;
+        endcase
+      end
+    endtask
+
+    // stops the feed and lets every block sent so far leave
+    task automatic stop_feed();
+      feed_kind = FEED_NONE;
+      drain();
+    endtask
+
+    // a requester reset with the port drops its request
+    function automatic void withdraw_request(int id);
+      if (req_active && req_current.id == id) req_active = 0;
+      for (int i = req_queue.size() - 1; i >= 0; i--)
+        if (req_queue[i].id == id) req_queue.delete(i);
+    endfunction
+
+    // The counts and the event log, read back and handed to the model once blocks judged with a
+    // mix of settings have passed every stage. Nothing may change them meanwhile.
+    task automatic read_back_counts(output int unsigned status, output int unsigned overrun, output int unsigned marks);
+      int unsigned entries[32];
+      read_reg(A_STATUS, status);
+      read_reg(A_OVERRUN, overrun);
+      read_reg(A_MARKS, marks);
+      foreach (entries[i]) entries[i] = 0;
+      for (int index = 0; index < model.depth; index++) begin
+        write_reg(A_EVENT_INDEX, index);
+        read_reg(A_EVENT_ENTRY, entries[index]);
+      end
+      model.adopt_counts(status, overrun, marks, entries);
+    endtask
+
+    // Whether a COMMIT accepted at the clk_reg edge at time accept, with the register domain in
+    // reset from the next edge for three cycles, would have a load started at the first edge out
+    // of reset seen by the core no later than the edge at which the COMMIT's marker passes stage
+    // 13. A port without the flush would take that marker as the answer to the reset values' load.
+    function automatic bit marker_meets_next_load(longint accept);
+      longint request = accept + 4 * reg_ps;
+      longint margin  = 20;
+      if (accept % core_ps < margin || accept % core_ps > core_ps - margin) return 0;
+      if (request % core_ps < margin || request % core_ps > core_ps - margin) return 0;
+      return request / core_ps - accept / core_ps <= 14;
+    endfunction
+
+    // One cut commit. The core runs on settings a (MODE 3, L = -100, U = 100, H = 10) and the
+    // shadow registers hold settings b (MODE 1, L = -200, U = 200, H = 10). A COMMIT is accepted
+    // at edge a, and rst_reg_n falls just after edge a - 2 + delay for three cycles, so that the
+    // register domain is in reset from edge a + 1 + delay. The requester drops the COMMIT there.
+    // The load of the reset values must then end any mix, and the reset values find no events.
+    task automatic cut_commit_case(int delay, int phase, bit aim, bit traffic, output real offset);
+      int unsigned status_before, overrun_before, marks_before, status, overrun, marks, value;
+      int marks_seen_before, markers_before, id;
+      longint accept_edge, reset_ps;
+
+      // settings a on a steady input, the counts read back
+      feed_level = 0;
+      feed_kind  = FEED_LEVEL;
+      set_window(-100, 100, 10);
+      set_mode(3, 0);
+      commit();
+      core_cycles(LATENCY + 3);
+      read_back_counts(status_before, overrun_before, marks_before);
+      marks_seen_before = marks_seen;
+
+      // settings b in the shadow registers, not committed
+      set_window(-200, 200, 10);
+      set_mode(1, 0);
+      if (traffic) begin
+        feed_kind = FEED_CROSSING;
+        core_cycles(40);
+      end
+      wait_port_idle();
+
+      // COMMIT accepted at the second edge from here, the reset pin low from delay edges on
+      reg_cycles(phase + 1);
+      if (aim) begin
+        for (int waited = 0; waited < 4000 && !marker_meets_next_load(last_reg_rise + 2 * reg_ps); waited++) @(reg_tick);
+        expectations_checked++;
+        if (!marker_meets_next_load(last_reg_rise + 2 * reg_ps))
+          fail("cut commit: no COMMIT phase found that meets its marker with the next load");
+      end
+      accept_edge    = model.reg_edge + 2;
+      markers_before = model.markers;
+      id = push_request(1, A_COMMIT, 0);
+      for (int k = 0; k <= delay + 3; k++) begin
+        if (k == delay) reg_reset_pin(1'b0);
+        if (k == delay + 3) reg_reset_pin(1'b1);
+        if (k < delay + 3) @(reg_tick);
+        if (model.reg_edge == accept_edge && !(model.load_req && model.load_is_commit))
+          fail($sformatf("cut commit, delay %0d: COMMIT not accepted at the edge aimed at", delay));
+      end
+      while (!model.reg_in_reset) @(reg_tick);
+      reset_ps = reg_reset_begin_ps;
+      withdraw_request(id);
+      foreach (shadow_copy[i]) shadow_copy[i] = reset_value(i);
+
+      // the reset values' load, with the input as before
+      while (model.reg_in_reset) @(reg_tick);
+      wait_port_idle();
+      if (model.markers > markers_before) offset = real'(reset_ps - marker_ps[markers_before]) / real'(core_ps);
+      else offset = -1000.0;
+      expectations_checked++;
+      if (model.mixed) fail($sformatf("cut commit, delay %0d: a mix of settings outlasts the load of the reset values", delay));
+      for (int addr = A_CONTROL; addr <= A_HOLDOFF; addr++)
+        expect_read(addr, reset_value(addr), "shadow register after a cut commit");
+
+      if (traffic) begin
+        // Every mark of the mixed blocks counted, and from here on none: the reset values find
+        // no events, so the counts stand still while the traffic goes on.
+        core_cycles(LATENCY + 3);
+        read_back_counts(status, overrun, marks);
+        expectations_checked++;
+        if (((marks - marks_before) & 'hFFFF) != ((marks_seen - marks_seen_before) & 'hFFFF))
+          fail($sformatf("cut commit, delay %0d: MARK_COUNT went from %0d to %0d, %0d marks left the block",
+                         delay, marks_before, marks, marks_seen - marks_seen_before));
+        core_cycles(300);
+      end else begin
+        // 600 core cycles on the steady input, then a crossing of b's lower threshold
+        core_cycles(600);
+        status = status_before;
+        overrun = overrun_before;
+        marks = marks_before;
+        feed_kind = FEED_NONE;
+        wait_stim();
+        blocks_of(-300, 2);
+        stim.expect_none();
+        blocks_of(0, 1);
+        stim.expect_none();
+        blocks_of(300, 1);
+        stim.ramp(300, -300, 40);
+        stim.ramp(-300, 300, 40);
+      end
+      stop_feed();
+      read_reg(A_STATUS, value);
+      expectations_checked++;
+      if ((value >> 8) != (status >> 8))
+        fail($sformatf("cut commit, delay %0d: events on the reset values, write index from %0d to %0d",
+                       delay, status >> 8, value >> 8));
+      expect_read(A_OVERRUN, overrun, "OVERRUN_COUNT after a cut commit");
+      expect_read(A_MARKS, marks, "MARK_COUNT after a cut commit");
+      if (!traffic) begin
+        int unsigned entries[32];
+        // nothing happened, so the model's own log is the right one
+        foreach (entries[i]) entries[i] = model.idle_entry(i);
+        model.adopt_counts(value, overrun, marks, entries);
+      end
+    endtask
+
+    // A register reset at every clk_reg edge of a commit's load, from before its marker to past
+    // its last stage copy, each edge at several phases of clk_core. With traffic the blocks of the
+    // cut load may be judged with a mix; without it no mix can show. Where the clocks allow it, the
+    // first case is aimed at the COMMIT phase that meets its marker with the next load.
+    task automatic test_cut_commit(bit traffic);
+      // A slow clk_reg meets clk_core at four phases, which the waits of one to four cycles reach.
+      int phases = ratio > 1.0 ? 4 : 1;
+      int last_delay = int'(18.0 / ratio) + 1;
+      int before_marker = 0, early = 0, middle = 0, late = 0, after_copies = 0, aimed = 0;
+      bit meeting_possible = 4 * reg_ps < 15 * core_ps - 40;
+      edge_budget = 400000;
+      fork
+        feed_input();
+      join_none
+      set_slope(-4096, 4095);
+      set_width(0, 'hFFFFFF);
+      set_holdoff(0);
+      for (int delay = 0; delay <= last_delay; delay++) begin
+        for (int phase = 0; phase < phases; phase++) begin
+          real offset;
+          bit aim = delay == 0 && phase == 0 && meeting_possible;
+          cut_commit_case(delay, phase, aim, traffic, offset);
+          aimed += int'(aim);
+          $display("cut commit, delay %0d phase %0d: register reset %.2f core cycles after the marker", delay, phase, offset);
+          if (offset < 0.0) before_marker++;
+          else if (offset >= 0.75 && offset <= 4.5) early++;
+          else if (offset < 9.0) middle++;
+          else if (offset < 13.0) late++;
+          else after_copies++;
+        end
+      end
+      $display("cut commits: %0d resets before the marker, %0d at 0.75 to 4.5 core cycles after it, %0d up to 9, %0d at 9 to 13, %0d later; %0d aimed at the next load",
+               before_marker, early, middle, late, after_copies, aimed);
+      $display("cut commits: %0d loads judged with a mix, %0d blocks of them left with %0d marks; %0d markers abandoned, %0d of them with a request up",
+               model.mixed_loads, mixed_blocks_seen, mixed_marks_seen, model.abandoned_markers, model.abandoned_under_request);
+      // the sweep must have reached what it is for
+      expectations_checked++;
+      if (early == 0 || late == 0)
+        fail($sformatf("cut commits: no register reset at 0.75 to 4.5 (%0d) or at 9 to 13 (%0d) core cycles after the marker", early, late));
+      if (traffic && mixed_blocks_seen == 0) fail("cut commits: no valid block judged with a mix of settings");
+      if (ratio < 1.0 && model.abandoned_under_request == 0)
+        fail("cut commits: no abandoned marker passed stage 13 with the next load's request up");
+    endtask
+
     // ------------------------------------------------------------------------------ main
     task automatic setup();
       errors            = 0;
@@ -1583,6 +1825,8 @@ module trig_tb;
       throughput_cycles = 0;
       throughput_blocks = 0;
       marks_seen        = 0;
+      mixed_blocks_seen = 0;
+      mixed_marks_seen  = 0;
       expectations_checked = 0;
       foreach (cell_blocks[i]) begin
         cell_blocks[i]  = 0;
@@ -1597,9 +1841,15 @@ module trig_tb;
       last_reg_rise     = -1;
       reset_begin_ps    = -1;
       core_was_in_reset = 0;
+      reg_reset_begin_ps = -1;
+      reg_was_in_reset  = 0;
+      feed_kind         = FEED_NONE;
+      feed_level        = 0;
+      feed_part         = 0;
       req_active        = 0;
       req_next_id       = 0;
       edge_budget       = 20000;
+      budget_base       = 0;
 
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1616,9 +1866,31 @@ module trig_tb;
       foreach (shadow_copy[i]) shadow_copy[i] = reset_value(i);
     endtask
 
+    // Tests joined by '+' run one after another in one simulation
     task automatic run();
+      string tests[$];
+      int    start;
+
       start_up();
-      case (test_name)
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == "+") begin
+          tests.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      foreach (tests[i]) begin
+        run_one(tests[i]);
+        if (i + 1 < tests.size()) drain();
+      end
+      drain();
+      reg_cycles(4);
+      finish_run();
+    endtask
+
+    task automatic run_one(string name);
+      budget_base = model.core_edge;
+      case (name)
         "workload":   test_workload();
         "modes":      test_modes();
         "gaps":       test_gaps();
@@ -1630,11 +1902,10 @@ module trig_tb;
         "overrun":    test_overrun();
         "registers":  test_registers();
         "random":     test_random();
-        default:      fail($sformatf("unknown test %s", test_name));
+        "cut_commit": test_cut_commit(0);
+        "cut_commit_traffic": test_cut_commit(1);
+        default:      fail($sformatf("unknown test %s", name));
       endcase
-      drain();
-      reg_cycles(4);
-      finish_run();
     endtask
 
   endclass
