@@ -1,15 +1,19 @@
 // Core side of the load and snapshot handshakes. A synchronized load request
 // puts the marker on the block captured at that edge, and the answer rises when
 // that block enters stage 14. A synchronized snapshot request copies the four
-// status words at once, and they are held until the next snapshot.
+// status words at once, and they are held until the next snapshot. The flush
+// request, which the register side raises in its reset, abandons the marker in
+// flight, so that a load is only ever answered by its own marker.
 module core_control (
     input  logic        clk,
     input  logic        rst,
 
     input  logic        load_req,
     input  logic        snap_req,
+    input  logic        flush_req,
     output logic        load_ack,
     output logic        snap_ack,
+    output logic        flush_ack,
     output logic        core_running,
     output logic        core_ready,
     output logic        marker_in,
@@ -30,7 +34,10 @@ module core_control (
 
     logic load_seen;
     logic snap_seen;
+    logic flush_seen;
     logic loading;
+    logic abandoned;
+    logic marker_done;
     logic snap_take;
 
     sync_cell u_load_sync (
@@ -45,8 +52,34 @@ module core_control (
         .q(snap_seen)
     );
 
+    sync_cell u_flush_sync (
+        .clk(clk),
+        .d(flush_req),
+        .q(flush_seen)
+    );
+
+    // Flush
+    // A register reset can drop the load request and raise it again faster than
+    // the synchronizer shows, so the request alone cannot tell an old load from
+    // a new one. The marker in flight while the flush is seen is abandoned: it
+    // still passes the stages, but it neither answers nor makes the core ready.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            flush_ack <= 1'b0;
+            abandoned <= 1'b0;
+        end else begin
+            flush_ack <= flush_seen;
+            if (s13_marker) begin
+                abandoned <= 1'b0;
+            end else if (flush_seen & loading) begin
+                abandoned <= 1'b1;
+            end
+        end
+    end
+
     // Load
-    assign marker_in = load_seen & ~loading & ~load_ack & ~rst;
+    assign marker_in = load_seen & ~loading & ~load_ack & ~flush_seen & ~rst;
+    assign marker_done = s13_marker & ~abandoned & ~flush_seen;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -61,13 +94,10 @@ module core_control (
             end else if (s13_marker) begin
                 loading <= 1'b0;
             end
-            if (s13_marker) begin
+            if (marker_done) begin
                 core_ready <= 1'b1;
             end
-            // Answer only a request that is still up. A register reset can
-            // withdraw it mid-load, and a late pulse would then be taken as the
-            // answer to the next request.
-            if (s13_marker & load_seen) begin
+            if (marker_done & load_seen) begin
                 load_ack <= 1'b1;
             end else if (~load_seen) begin
                 load_ack <= 1'b0;
@@ -78,7 +108,7 @@ module core_control (
     // Snapshot
     // A copy taken before the first load after a core reset would show the
     // reset state to a read that the register side accepted before that reset.
-    assign snap_take = snap_seen & ~snap_ack & core_ready & ~rst;
+    assign snap_take = snap_seen & ~snap_ack & core_ready & ~flush_seen & ~rst;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -111,6 +141,7 @@ module core_control (
         if (!rst) begin
             assert (!(s13_marker && !loading));
             assert (!(marker_in && s13_marker));
+            assert (!(marker_in && abandoned));
         end
     end
 

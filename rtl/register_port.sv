@@ -3,6 +3,8 @@
 // load request, which has the core copy the shadow registers, and the snapshot
 // request, which has it copy its status words. One transfer runs at a time and
 // nothing is accepted while a handshake is up, so whatever crosses is stable.
+// After its own reset the port first flushes the core, so that a marker that the
+// reset cut short is not taken for the answer to the next load.
 module register_port #(
     parameter int EVENT_DEPTH = 16
 ) (
@@ -20,8 +22,10 @@ module register_port #(
 
     output logic        load_req,
     output logic        snap_req,
+    output logic        flush_req,
     input  logic        load_ack,
     input  logic        snap_ack,
+    input  logic        flush_ack,
     input  logic        core_running,
     input  logic        core_ready,
     input  logic [31:0] snap_status,
@@ -64,6 +68,7 @@ module register_port #(
     // Core answers and state
     logic load_ack_seen;
     logic snap_ack_seen;
+    logic flush_ack_seen;
     logic running_seen;
     logic ready_seen;
 
@@ -77,6 +82,12 @@ module register_port #(
         .clk(clk),
         .d(snap_ack),
         .q(snap_ack_seen)
+    );
+
+    sync_cell u_sync_flush_ack (
+        .clk(clk),
+        .d(flush_ack),
+        .q(flush_ack_seen)
     );
 
     sync_cell u_sync_running (
@@ -109,6 +120,7 @@ module register_port #(
     logic snap_release;
     logic reset_load_due;
     logic reload_wait;
+    logic flush_wait;
     logic idle;
     logic load_due;
     logic auto_load;
@@ -128,11 +140,13 @@ module register_port #(
                 & ~load_ack_seen & ~snap_ack_seen;
 
     assign load_due = reset_load_due | (running_seen & ~ready_seen);
-    assign auto_load = idle & load_due & running_seen;
-    assign request_open = idle & ~auto_load & ~reload_wait & reg_req;
+    // Loads and status reads wait for the flush; a local access waits for it
+    // only behind the load that it holds back.
+    assign auto_load = idle & load_due & running_seen & ~flush_wait;
+    assign request_open = idle & ~(load_due & running_seen) & ~reload_wait & reg_req;
     assign accept_local = request_open & local_access;
-    assign accept_commit = request_open & commit_write & running_seen;
-    assign accept_status = request_open & status_read & ready_seen;
+    assign accept_commit = request_open & commit_write & running_seen & ~flush_wait;
+    assign accept_status = request_open & status_read & ready_seen & ~flush_wait;
     assign start_load = auto_load | accept_commit;
 
     assign load_done = load_release & ~load_ack_seen;
@@ -154,6 +168,8 @@ module register_port #(
             snap_release <= 1'b0;
             reset_load_due <= 1'b1;
             reload_wait <= 1'b0;
+            flush_req <= 1'b1;
+            flush_wait <= 1'b1;
         end else begin
             load_req <= start_load | (load_req & ~load_ack_seen);
             load_release <= (load_req | load_release) & load_ack_seen;
@@ -166,6 +182,11 @@ module register_port #(
             // the request it saw high after its reset, so nothing is accepted
             // until it is seen ready again.
             reload_wait <= (load_done | reload_wait) & ~ready_seen;
+            // A full flush handshake after the reset. An answer still up from
+            // an earlier flush comes from the same register reset or from one
+            // before it with no load started since, so it serves as well.
+            flush_req <= flush_req & ~flush_ack_seen;
+            flush_wait <= flush_wait & (flush_req | flush_ack_seen);
         end
     end
 
@@ -279,6 +300,7 @@ module register_port #(
             assert (!(reg_ack && (load_req || snap_req)));
             assert (!(load_req && load_release));
             assert (!(snap_req && snap_release));
+            assert (!(flush_wait && (load_req || snap_req)));
         end
     end
 

@@ -34,7 +34,7 @@ module trig_front (
     localparam logic [25:0] SLOPE_BOUNDS_RESET = {13'h1000, 13'h0FFF};
 
     // We add and subtract H on the settings bus itself. The bus holds still
-    // through a load, so the sums have settled long before a copy takes them.
+    // through a load, so the sums have settled long before the copy takes them.
     logic [10:0] lower_level;
     logic [10:0] upper_level;
     logic [43:0] thresholds;
@@ -370,6 +370,9 @@ module trig_front (
     );
 
     // Stage 5: gather
+    // The thresholds come from the stage 1 copy rather than the bus, so a block
+    // is interpolated with the values it was compared against even when a
+    // register reset changes the bus in the middle of a load.
     logic [43:0] stage5_thresholds;
 
     settings_copy #(
@@ -380,7 +383,7 @@ module trig_front (
         .rst(rst),
         .scan_en(scan_en),
         .load(s3_marker),
-        .value_in(thresholds),
+        .value_in(stage1_thresholds),
         .value(stage5_thresholds)
     );
 

@@ -55,8 +55,10 @@ module trig_top #(
     // Register side
     logic load_req;
     logic snap_req;
+    logic flush_req;
     logic load_ack;
     logic snap_ack;
+    logic flush_ack;
     logic core_running;
     logic core_ready;
     logic [31:0] snap_status;
@@ -88,8 +90,10 @@ module trig_top #(
         .reg_rdata(reg_rdata),
         .load_req(load_req),
         .snap_req(snap_req),
+        .flush_req(flush_req),
         .load_ack(load_ack),
         .snap_ack(snap_ack),
+        .flush_ack(flush_ack),
         .core_running(core_running),
         .core_ready(core_ready),
         .snap_status(snap_status),
@@ -345,8 +349,10 @@ module trig_top #(
         .rst(core_rst),
         .load_req(load_req),
         .snap_req(snap_req),
+        .flush_req(flush_req),
         .load_ack(load_ack),
         .snap_ack(snap_ack),
+        .flush_ack(flush_ack),
         .core_running(core_running),
         .core_ready(core_ready),
         .marker_in(marker_in),

@@ -129,18 +129,18 @@ reason = "reset pins in shift mode, with scan_en free: each reaches its two-flop
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.load_req", "u_register_port.snap_req", "u_core_control.load_ack", "u_core_control.snap_ack", "u_core_control.core_running", "u_core_control.core_ready"]
-reason = "the load and snapshot handshakes and the core's running and ready flags, each through a two-flop sync_cell"
+from = ["u_register_port.load_req", "u_register_port.snap_req", "u_register_port.flush_req", "u_core_control.load_ack", "u_core_control.snap_ack", "u_core_control.flush_ack", "u_core_control.core_running", "u_core_control.core_ready"]
+reason = "the load, snapshot and flush handshakes and the core's running and ready flags, each through a two-flop sync_cell"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port.set_*"]
-reason = "shadow settings, held by the load handshake; each stage's copy loads when the marker that the synchronized load request started reaches it"
+reason = "shadow settings, which the port holds from a load request until its answer; each stage's copy loads when the marker that the synchronized request started reaches it. A register reset can change them as a copy loads, but the flush then abandons that marker, and the load after the reset copies every stage again"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port.event_index"]
-reason = "event log index, held while the snapshot request is up; read at the edge that the synchronized request enables"
+reason = "event log index, held while the snapshot request is up; read at the edge that the synchronized request enables. A register reset can change it as a snapshot is taken, but it also abandons that read, and the next read takes a new snapshot"
 
 [[crossing]]
 scheme = "qualified"
