@@ -68,11 +68,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # Resets
-set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+# The core reset's release is a clk_core input with the sample interface's
+# budget, timed at its synchronizer's first flop with a hold check, so that
+# instances released at one edge leave reset at one edge.
+set_input_delay {*}$core_outside -max 320 [get_ports rst_core_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
 set_input_delay {*}$reg_outside 0 [get_ports rst_reg_n]
-# Asynchronous pin into the sync_cell of clk_core, bounded by that clock's period
-set_max_delay -ignore_clock_latency 800 -from [get_ports rst_core_n]
 # Asynchronous pin into the sync_cell of clk_reg, bounded by that clock's period
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_reg_n]
-# Both reset pins are synchronized on entry, so no hold check
-set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+# The register reset is synchronized on entry, so no hold check
+set_false_path -hold -from [get_ports rst_reg_n]

@@ -1,5 +1,6 @@
-# Setup slack at every port of the sample, mark and register interfaces, and
-# the clock arrival at the registers behind them, func mode at the slow corner
+# Setup slack at every port of the sample, mark and register interfaces and at
+# the core reset, and the clock arrival at the registers behind them, func mode
+# at the slow corner
 foreach name {PORT_LEVEL PORT_ODB PORT_SDC PORT_LIBERTY PORT_RCX PORT_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "PORT TIMING FAIL: $name is not set"
@@ -17,6 +18,7 @@ set interfaces {
   mark   out {trg_valid 1 trg_lane 4 trg_frac 5}
   register in  {reg_req 1 reg_write 1 reg_addr 8 reg_wdata 32}
   register out {reg_ack 1 reg_rdata 32}
+  reset    in  {rst_core_n 1}
 }
 
 foreach library $::env(PORT_LIBERTY) { read_liberty $library }

@@ -104,6 +104,12 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.4]
 
+# The core reset's release, timed like the sample interface so that
+# instances released at one clk_core edge leave reset at one edge
+[[timing.port]]
+name = ["rst_core_n"]
+input_ns = [0.0, 0.32]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -114,18 +120,18 @@ reason = "the chains are stitched after placement; scan_out is tied low in the R
 # Crossings
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_reg_n"]
+from = ["rst_reg_n"]
 modes = ["func"]
-reason = "reset pins, asynchronous at the boundary, each through a two-flop synchronizer into its own domain"
+reason = "register reset pin, asynchronous at the boundary, through a two-flop synchronizer into the clk_reg domain"
 
-# Shift mode leaves scan_en free, so the reset pins reach the same
-# synchronizers' first stage through the scan flops' functional input.
+# Shift mode leaves scan_en free, so the register reset reaches the same
+# synchronizer's first stage through the scan flop's functional input.
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_reg_n"]
-to = ["u_core_reset_sync.stage_first", "u_reg_reset_sync.stage_first"]
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.stage_first"]
 modes = ["shift"]
-reason = "reset pins in shift mode, with scan_en free: each reaches its two-flop synchronizer as in func"
+reason = "register reset pin in shift mode, with scan_en free: it reaches its two-flop synchronizer as in func"
 
 [[crossing]]
 scheme = "synchroniser"

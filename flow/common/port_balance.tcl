@@ -44,7 +44,7 @@ proc port_balance::measure {} {
   }
   set mean [expr {$sum / $count}]
   set skews {}
-  foreach cell [concat [get_fanout -from [get_ports {smp_in_*}] -endpoints_only -only_cells] \
+  foreach cell [concat [get_fanout -from [get_ports {smp_in_* rst_core_n}] -endpoints_only -only_cells] \
                        [get_fanin -to [get_ports {smp_out_* trg_*}] -startpoints_only -only_cells]] {
     set pin [clock_pin $cell]
     if {$pin eq ""} continue
