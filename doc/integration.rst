@@ -60,15 +60,14 @@ its nearest routing track, so the LEF gives the exact positions.
      - layer, IHP
      - pitch, IHP
    * - west
-     - 15 empty, lanes 0 to 7, ``smp_in_valid``, 10 empty, lanes 8 to 15,
-       15 empty
+     - 15 empty, lanes 0 to 7, ``smp_in_valid``, 10 empty, lanes 8 to 15
      - M4
      - 0.432 um (0.384 at a track step)
      - Metal3
      - 5.04 um (4.62 at a track step)
    * - east
      - 15 empty, lanes 0 to 7, ``smp_out_valid``, ``trg_valid``,
-       ``trg_lane[3:0]``, ``trg_frac[4:0]``, lanes 8 to 15, 15 empty
+       ``trg_lane[3:0]``, ``trg_frac[4:0]``, lanes 8 to 15
      - M4
      - 0.432 um (0.384)
      - Metal3
@@ -143,9 +142,15 @@ block at the third ``clk_core`` edge. Channels that must mark the same edge
 synchronously to ``clk_core``, at the same edge in every instance, and hold
 ``smp_in_valid`` low until the third ``clk_core`` edge after the release. Their
 marks then leave on the same edge, 15 cycles after the samples they belong to.
+The release has the sample inputs' budget: at most 0.32 ns (ASAP7) or 2.1 ns
+(IHP) after the mean ``clk_core`` arrival at the block's registers, and not
+before it. The hand-off constraints and timing models time it that way, at the
+first flop of the reset synchronizer, and the port tables give its slack. A
+chip that releases ``rst_core_n`` from an unrelated source gives up the
+alignment, and its own constraints then bound the pin as an asynchronous input.
 The block's register port treats the end of a core reset as a commit of its
-settings, and answers no core-domain access until that load is complete (the
-interface specification, section Requests that meet).
+settings, and answers no core-domain read or ``COMMIT`` until that load is
+complete (the interface specification, section Requests that meet).
 
 Scan
 ====

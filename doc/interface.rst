@@ -119,7 +119,7 @@ Ports
      - 32
      - ``clk_reg``
      - south, west end
-     - read data in the acknowledge cycle, otherwise 0
+     - read data in the acknowledge cycle of a read, otherwise 0
    * - ``scan_en``
      - in
      - 1
@@ -152,7 +152,7 @@ Timing at the ports
    * - interface
      - ASAP7
      - IHP
-   * - samples in, input delay
+   * - samples in and the release of ``rst_core_n``, input delay
      - 0.32 ns
      - 2.1 ns
    * - samples and mark out, output delay
@@ -337,10 +337,10 @@ Core-domain registers
 ``STATUS``, ``OVERRUN_COUNT``, ``MARK_COUNT`` and ``EVENT_ENTRY`` are read
 through a snapshot. Each read of one of them asks the core, by a four-phase
 handshake, to copy all four at once into snapshot registers, and returns the
-addressed one. The values are those that the core held at the edge that took the
-copy, so a read is consistent in itself, but two reads of a running core see two
-different moments. The window bits are those carried after the last block that
-passed stage 3.
+addressed one. The values are those that the core held just before the edge
+that took the copy, so a read is consistent in itself, but two reads of a
+running core see two different moments. The window bits take each valid block
+at the edge that moves it into stage 3.
 
 A ``COMMIT`` write loads the shadow registers into the core (see the
 specification, section Settings and commit) and is acknowledged when the load is
@@ -367,6 +367,10 @@ edge its second flop, and logic acts at the third. In the sequences below,
    * - snapshot request
      - register side
      - rises when a status read is accepted, falls when the answer is seen
+   * - flush request
+     - register side
+     - 1 while the register side is in reset, falls when the flush answer is
+       seen after the reset
    * - core running
      - core
      - 0 while the core is in reset, 1 from the first edge after it
@@ -374,15 +378,20 @@ edge its second flop, and logic acts at the third. In the sequences below,
      - core
      - 0 in reset, set at the edge at which the marker of a load that the
        core started after the reset has passed stage 13, whether or not the
-       load request is still up to be answered
+       load request is still up to be answered, unless a flush abandoned
+       that marker
    * - load answer
      - core
-     - rises when the marker has passed stage 13 if the request is still up,
-       falls when the request falls
+     - rises when the marker has passed stage 13 if the request is still up
+       and no flush abandoned the marker, falls when the request falls
    * - snapshot answer
      - core
-     - rises when the status is copied (only while the core is ready), falls
-       when the request falls
+     - rises when the status is copied (only while the core is ready and sees
+       no flush request), falls when the request falls
+   * - flush answer
+     - core
+     - follows the flush request, rising and falling at the third
+       ``clk_core`` edge after it does; 0 while the core is in reset
 
 A load, from a ``COMMIT`` write accepted at ``clk_reg`` edge a:
 
@@ -404,14 +413,42 @@ there. At the third ``clk_reg`` edge after that, the request falls and
 after that one. An automatic load ends in the same way: the port can accept a
 request from the fourth ``clk_reg`` edge after the load answer falls.
 
+A register reset can cut a load after the core has put its marker on a block,
+and the request that the port raises after the reset looks, through the
+synchronizer, just like the old one. So the port first flushes the core, and a
+load is answered only by its own marker:
+
+1. The flush request rises at the edge at which the register reset begins, when
+   the load and snapshot requests fall, and stays high until the reset has
+   ended and the flush answer is seen high. It then falls at the third
+   ``clk_reg`` edge after the answer rises (at the first edge after the reset
+   if the answer is already seen high then).
+2. In every ``clk_core`` cycle in which the core sees the flush request, it puts
+   no marker on a block and takes no snapshot, and it abandons a marker in
+   flight. An abandoned marker still passes the stages, and each stage still
+   copies its settings when the marker reaches it, but it raises no load answer
+   and does not make the core ready.
+3. The flush is complete at the third ``clk_reg`` edge after the flush answer
+   falls. No load or status read starts before that. The load of the reset
+   values starts at the next edge if the core is running.
+4. Its marker goes on the block captured at the third ``clk_core`` edge after
+   its request rises or, if an abandoned marker is still in flight, at the edge
+   after that marker's edge c + 14, whichever is later.
+
+The blocks from an abandoned marker up to the marker of the load of the reset
+values can be judged with a mix of old values and reset values, but every
+block is interpolated with the thresholds that it was compared against, since
+stage 5 takes its thresholds from the stage 1 copy.
+
 Readiness and priority
 ----------------------
 
 At each ``clk_reg`` edge at which the port is idle, the first of these applies:
 
-1. A load is due and the core is running: the load starts. A load is due after a
-   register reset (the reset values), and whenever the core is running and not
-   ready (after a core reset).
+1. A load is due and the core is running: the load starts, after a register
+   reset once the flush is complete. A load is due after a register reset (the
+   reset values), and whenever the core is running and not ready (after a core
+   reset).
 2. A request to a local register is accepted.
 3. A ``COMMIT`` write is accepted if the core is running. Its load starts at the
    same edge.
@@ -424,7 +461,10 @@ a load. The port is idle only when both of the core's answers are seen low, and
 after a load that ended with the core seen not ready (a core reset came after
 the core answered) it accepts nothing until the core is seen ready again. A
 status read that sees the core not ready before its answer arrives is
-withdrawn without ``reg_ack`` and taken again once the core is ready.
+withdrawn without ``reg_ack`` and taken again once the core is ready. A
+withdrawn read's snapshot request falls at the edge that sees the core not
+ready, and, as after a completed read, the port can accept from the edge after
+the one at which it sees both answers low.
 
 Requests that meet
 ------------------
@@ -447,12 +487,13 @@ Requests that meet
    * - a ``COMMIT`` while the core is in reset
      - waits until the core is running, then loads and completes
    * - a core reset during a load
-     - the ``COMMIT`` is acknowledged after the core leaves reset, and the core
-       ends with the shadow values. If the register side had already seen the
-       core's answer, the core's own need for a load starts another load.
-       If the answer was still in the register side's synchronizer, the
-       request falls unanswered, and the load that the core starts after the
-       reset on the old request makes it ready
+     - the core ends with the shadow values. If the register side sees the
+       core's answer, the ``COMMIT`` is acknowledged when it sees the answer
+       fall, which can be while the core is still in reset, and the port
+       accepts nothing more until the load that follows the reset has made the
+       core ready. Otherwise the request stays up and the core answers it with
+       a load after the reset, so the ``COMMIT`` is acknowledged after the core
+       leaves reset. The exact cycles within this outcome are free.
    * - a core reset during a status read
      - if the register side sees the core's answer before it sees the core not
        ready, the read completes with the status copied before the reset, even
@@ -460,8 +501,10 @@ Requests that meet
        completes after the core leaves reset and is ready, with the status as
        it then stands
    * - a register reset during any transfer
-     - the transfer is abandoned without ``reg_ack``; a request still held after
-       the reset is accepted anew, after the load of the reset values
+     - the transfer is abandoned without ``reg_ack``, and a load marker in
+       flight is abandoned by the flush. A request still held after the reset is
+       accepted anew, after the load of the reset values, which has a marker of
+       its own
    * - local access in the first cycle after the register reset ends
      - waits for the load of the reset values if the core is running, else is
        accepted at once
@@ -474,9 +517,11 @@ Integration
 ``rst_core_n`` and ``rst_reg_n`` may be asserted and released asynchronously,
 but each must stay low for at least three cycles of its own clock, with that
 clock running. For channels that must capture their first block at the same
-edge, release ``rst_core_n`` synchronously to ``clk_core`` and hold
-``smp_in_valid`` low until the third ``clk_core`` edge after the release, the
-first edge at which a block is accepted.
+edge, release ``rst_core_n`` synchronously to ``clk_core``, within the input
+delay of the samples (section Timing at the ports), and hold ``smp_in_valid``
+low until the third ``clk_core`` edge after the release, the first edge at which
+a block is accepted. The release is timed at the first flop of the block's
+reset synchronizer, with a hold check, in both modes.
 
 Supply straps and the feed pitch for the power analysis are given in the
 integration notes, section Power.

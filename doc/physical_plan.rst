@@ -215,8 +215,11 @@ The SDC files are arranged by clock and interface, one for each mode and kit
 (``constraints/``). The two clocks are asynchronous. Every crossing is bounded
 by the faster period with ``set_max_delay -ignore_clock_latency`` and has no
 hold check: with that bound, data held by a handshake settles a cycle before
-the synchronized request that qualifies it arrives. The reset pins are bounded
-by the period of the clock that samples them. The flow reads a third SDC that
+the synchronized request that qualifies it arrives. The register reset pin is
+bounded by the period of ``clk_reg``. The release of ``rst_core_n`` is a
+``clk_core`` input with the sample interface's budget and a hold check, so that
+instances released at one edge leave reset at one edge, and its synchronizer's
+first flop is a port register. The flow reads a third SDC that
 leaves ``scan_en`` free, so that hold repair also covers the shift paths. It
 times ``scan_en`` as an input of each clock, into that clock's flops only. Sign-off
 holds ``scan_en`` at 0 by case analysis in ``func`` and leaves it free in

@@ -478,16 +478,17 @@ holds the reset values of the table above. The input register ignores
 captured at the third ``clk_core`` edge after ``rst_core_n`` rises, and
 ``smp_in_valid`` must stay low before it: a valid block offered earlier is
 dropped. A chip that needs its channels aligned to the block releases
-``rst_core_n`` synchronously to ``clk_core``, so that every instance accepts its
-first block at the same edge.
+``rst_core_n`` synchronously to ``clk_core``, within the sample inputs' budget
+(interface specification, section Timing at the ports), so that every instance
+accepts its first block at the same edge.
 
 When the core leaves reset it signals that it needs a load, and the register
 side loads the shadow registers as if ``COMMIT`` had been written. The core keeps
 the need, by a flag of its own, until a load that started after the reset has
 completed, so that a reset too short for the register side to see is still
 followed by a load. Until that load has completed, the register port
-acknowledges no access to core-domain status. The blocks before the load are
-judged with the reset values, which find no events.
+accepts no read of core-domain status. The blocks before the load are judged
+with the reset values, which find no events.
 
 **Register reset alone.** The shadow registers return to their reset values and
 the register port abandons any transfer in progress without acknowledging it.
@@ -496,7 +497,10 @@ if ``COMMIT`` had been written, so that the core always runs on what the
 registers read back. The core's pipeline, counts and event file are not
 affected. A register reset while a load is in progress can leave the blocks of
 that load judged with a mix of old values and reset values, and the load that
-follows the reset ends the mix.
+follows the reset ends the mix. That load has a marker of its own, since the
+register side first flushes the core, which abandons the cut load's marker
+(interface specification, section Crossing timing). Mix or not, every block is
+interpolated with the thresholds that it was compared against.
 
 No port accepts a transfer while the logic behind it is in reset. The register
 port's behaviour at each combination is listed in the interface specification.
@@ -546,11 +550,15 @@ These are the figures to add to the limits when the RTL is frozen.
 Clocking and test
 =================
 
-``clk_core`` and ``clk_reg`` are asynchronous. Every crossing is either a
-two-flop synchronizer (module ``sync_cell``) or data held stable by a four-phase
-handshake whose enable comes from such a synchronizer: the shadow settings
-(held by the load handshake) and the status snapshot (held by the snapshot
-handshake).
+``clk_core`` and ``clk_reg`` are asynchronous. They may run at any ratio, and
+``clk_reg`` may stop while its domain is out of reset, which only delays the
+register port. Every crossing is either a two-flop synchronizer (module
+``sync_cell``) or data held stable by a four-phase handshake whose enable comes
+from such a synchronizer: the shadow settings (held by the load handshake) and
+the status snapshot (held by the snapshot handshake). A register reset can
+change the shadow settings under a load, and the flush that follows it
+abandons that load's marker (interface specification, section Crossing
+timing).
 
 Clock gates are instances of the wrapper ``clock_gate``, which has one file for
 each kit: one gate for each 160-bit stage of the sample delay line, enabled by
