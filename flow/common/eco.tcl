@@ -85,6 +85,38 @@ if {[env_var_exists_and_non_empty PORT_REGISTER_SKEW]} {
   source [file join $::env(FLOW_ROOT) flow common port_balance.tcl]
 }
 
+# Weak drivers on failing paths
+# A gate that has no larger size and drives a long wire is beyond sizing. Where
+# the level sets ECO_DRIVER_BUFFER (a slew in ns and a buffer cell), each driver
+# on a failing slow-corner setup path whose output slew is above that slew gets
+# the buffer beside it, driving all its loads.
+if {[env_var_exists_and_non_empty ECO_DRIVER_BUFFER]} {
+  lassign $::env(ECO_DRIVER_BUFFER) slew_limit buffer_cell
+  set microns [$block getDbUnitsPerMicron]
+  set buffered [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew <= $slew_limit} continue
+      set net [get_nets -of_objects $pin]
+      set net_name [get_full_name $net]
+      if {[dict exists $buffered $net_name]} continue
+      set driver [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      lassign [$driver getLocation] x y
+      # Named here: left to the tool, the name made it crash on this database
+      set index [dict size $buffered]
+      insert_buffer -buffer_cell $buffer_cell -net $net -buffer_name eco_driver_buffer_$index \
+        -net_name eco_driver_net_$index \
+        -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
+      dict set buffered $net_name 1
+      puts [format "ECO: %s buffered by %s, slew %.3f ns" [get_full_name $pin] $buffer_cell $slew]
+    }
+  }
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_slack "after repair, routed nets from the SPEF"

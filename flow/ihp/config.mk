@@ -106,6 +106,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # covers that.
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN  = 0.02
+# A driver on a failing path with more than 0.5 ns of output slew gets a
+# buffer beside it. On one run an sg13g2_nand4_1 of the event file's read
+# port, which has no larger size, drove 62 fF to the pairing at 1.13 ns of
+# slew, and every endpoint that missed (by up to 0.18 ns) lay behind it.
+export ECO_DRIVER_BUFFER = 0.5 sg13g2_buf_4
 # Port registers balanced to the mean clock arrival where the tree leaves them
 # off it (section Timing ECO of the physical plan). With the delay line in its
 # columns and a tree of sg13g2_buf_8, every sample and mark register lay within
