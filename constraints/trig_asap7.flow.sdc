@@ -16,6 +16,10 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [get_ports {smp_out_valid smp_out_data[*] trg_valid trg_lane[*] trg_frac[*]}]
 set_load 4 [get_ports {reg_ack reg_rdata[*] scan_out[*]}]
+# For the flow's repair only. Its wire estimate put 80 ps of slew at the far
+# pins of a 108-pin scan-enable net that sign-off's extraction read at 352 ps,
+# over the 320 ps limit, so long nets are split by fanout instead.
+set_max_fanout 48 [current_design]
 
 source /opt/signoff/sdc.tcl
 

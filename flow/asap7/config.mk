@@ -95,6 +95,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/asap7/route_layers.tcl
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 0
 # Pins whose nets are rerouted from the start, for a router that stops with
-# DRT-1231 on them. The router stopped on this scan-enable pin, whose net
-# (46 pins, a tree buffer's) the ECO had not touched, in run repair-asap7.
-export ECO_REROUTE_PINS = u_sample_delay/g_stage[6].stage_data[37]$$_DFF_P_/SE
+# DRT-1231 on them. None is named for the current placement.
+export ECO_REROUTE_PINS =
