@@ -216,7 +216,10 @@ The SDC files are arranged by clock and interface, one for each mode and kit
 by the faster period with ``set_max_delay -ignore_clock_latency`` and has no
 hold check: with that bound, data held by a handshake settles a cycle before
 the synchronized request that qualifies it arrives. The register reset pin is
-bounded by the period of ``clk_reg``. The release of ``rst_core_n`` is a
+bounded by the period of ``clk_reg``. The ASAP7 flow SDC also sets a fanout
+limit of 48 for the flow's repair, since the flow's wire estimates put 80 ps
+of slew where sign-off read 352 ps on a 108-pin scan-enable net (run record
+Register reset during a load, core reset release). The release of ``rst_core_n`` is a
 ``clk_core`` input with the sample interface's budget and a hold check, so that
 instances released at one edge leave reset at one edge, and its synchronizer's
 first flop is a port register. The flow reads a third SDC that
@@ -396,14 +399,18 @@ the hold misses by delay cells, moves only new and resized cells, and reroutes
 only the nets whose pins changed. The nets that it changes are estimated from
 placement, which was 70 ps optimistic on one resized net in pass-1, so its
 setup margin is 0.1 ns on IHP and 5 ps on ASAP7. On IHP it first balances the
-port registers to the mean clock arrival (below). An ECO that finds nothing to
-repair leaves the database as it was, apart from fill, and starts no detailed
-routing.
+port registers to the mean clock arrival (below). Where a level sets
+``ECO_DRIVER_BUFFER`` (IHP: 0.5 ns and ``sg13g2_buf_4``), each driver on a
+failing slow-corner setup path whose output slew is above that figure then
+gets the buffer beside it, driving all its loads, since sizing cannot mend a
+gate that has no larger size and drives a long wire. An ECO that finds nothing
+to repair leaves the database as it was, apart from fill, and starts no
+detailed routing.
 
-On ASAP7 the ECO's detailed routing re-checks the whole die in every pass, about
-17 minutes each, and in its third pass it can rip up a net that it was not
-asked to route and then find a pin of that net without access point
-(DRT-1231). The nets of the pins listed in ``ECO_REROUTE_PINS`` are therefore
+On ASAP7 the ECO's detailed routing re-checks the whole die in every pass, 7
+to 8 minutes each on 7 threads, and in its second or third pass it can rip up
+a net that it was not asked to route and then find a pin of that net without
+access point (DRT-1231). The nets of the pins listed in ``ECO_REROUTE_PINS`` are therefore
 rerouted from the start, and ``ECO_NEIGHBOUR_HALO`` can add the nets of every
 cell near a changed one (run pass-2). Both are empty for the current placement,
 whose pins differ from pass-2's.

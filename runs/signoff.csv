@@ -18,22 +18,22 @@ trig_asap7,setup_slack_ns,0.047447
 trig_asap7,synth_cells,28258
 trig_asap7,timed_endpoints,20784
 trig_asap7,wire_length_um,170096
-trig_ihp,bench_cycles,3927
+trig_ihp,bench_cycles,3957
 trig_ihp,bench_latency_cycles,15
 trig_ihp,bench_samples_per_cycle,16
-trig_ihp,bench_workload_from_ns,1574
-trig_ihp,bench_workload_to_ns,20848
-trig_ihp,cell_area_um2,620935
+trig_ihp,bench_workload_from_ns,1670
+trig_ihp,bench_workload_to_ns,21008
+trig_ihp,cell_area_um2,620844
 trig_ihp,core_area_um2,1.00222e+06
 trig_ihp,die_area_um2,1.046e+06
-trig_ihp,excepted_endpoints,11224
-trig_ihp,exceptions,15
-trig_ihp,hold_slack_ns,0.061839
+trig_ihp,excepted_endpoints,11068
+trig_ihp,exceptions,13
+trig_ihp,hold_slack_ns,0.055642
 trig_ihp,latency_spread_cycles,0
 trig_ihp,max_delays_ns,65.333
 trig_ihp,period_ns,5.333
-trig_ihp,power_mw,86.34
-trig_ihp,setup_slack_ns,0.100417
-trig_ihp,synth_cells,28982
-trig_ihp,timed_endpoints,25900
-trig_ihp,wire_length_um,2.23904e+06
+trig_ihp,power_mw,85.8909
+trig_ihp,setup_slack_ns,0.080803
+trig_ihp,synth_cells,29064
+trig_ihp,timed_endpoints,25940
+trig_ihp,wire_length_um,2.21926e+06
