@@ -9,11 +9,9 @@ capture block, which abuts it on the west, and the memory controller, which is
 reached by a route leaving the east edge. The register port, clocks, resets and
 scan come in on the south edge.
 
-The figures below come from run release-1.1 at commit a071279, the signed-off
-databases of both levels (``eco.odb``), unless a line says otherwise. The
-``trig_asap7`` figures repeat those of release 1.0; ``trig_ihp`` is placed by
-the physical plan's columns since release 1.1, and its figures repeat those of
-run record-ihp-1.1c.
+The figures below come from runs repair-asap7 (commit ebaf831) and repair-ihp
+(commit 6e4b227), the signed-off databases of both levels (``eco.odb``), unless
+a line says otherwise.
 
 Outline and placement
 =====================
@@ -105,25 +103,25 @@ Hand-off views says how close they come to the flat figures).
 .. list-table::
    :header-rows: 1
 
-   * - figure (sign-off, run release-1.1)
+   * - figure (sign-off, runs repair-asap7 and repair-ihp)
      - ASAP7 slow (SS)
      - ASAP7 fast (FF)
      - IHP slow
      - IHP fast
    * - ``clk_core`` insertion, mean at the registers
      - 0.238 ns
-     - 0.148 ns
-     - 1.884 ns
-     - 0.826 ns
+     - 0.149 ns
+     - 1.874 ns
+     - 0.774 ns
    * - ``clk_reg`` insertion, mean at the registers
-     - 0.084 ns
-     - 0.054 ns
-     - 0.615 ns
-     - 0.268 ns
+     - 0.097 ns
+     - 0.061 ns
+     - 0.724 ns
+     - 0.300 ns
    * - port registers, furthest from the ``clk_core`` mean
-     - 18.3 ps
+     - 12.3 ps
      -
-     - 0.092 ns
+     - 0.115 ns
      -
 
 The specification's bar for the port registers is 30 ps on ASAP7 and 0.3 ns on
@@ -233,24 +231,24 @@ is this block's share of the chip's drop.
 .. list-table::
    :header-rows: 1
 
-   * - figure (sign-off, run release-1.1, workload run)
+   * - figure (sign-off, runs repair-asap7 and repair-ihp, workload run)
      - ``trig_asap7``
      - ``trig_ihp``
    * - power of one instance
-     - 26.9 mW
-     - 115.4 mW
+     - 26.8 mW
+     - 85.9 mW
    * - of which clock
      - 11.3 mW
-     - 57.3 mW
+     - 28.0 mW
    * - instances on the product
      - 4
      - 2
    * - power of the instances together
-     - 107.6 mW
-     - 230.9 mW
+     - 107.3 mW
+     - 171.8 mW
    * - static drop, worst rail
-     - 1.15% (8.0 mV)
-     - 0.128% (1.5 mV)
+     - 1.07% (7.5 mV)
+     - 0.100% (1.2 mV)
 
 Power is sign-off's figure at its default (typical) corner, with the activity
 of the bench's ``workload`` run: a valid block every cycle at the specification's
@@ -328,24 +326,25 @@ every port with a flat run of the netlist and sign-off's parasitics timed the
 same way, without derates. It also holds the LEF to the pin order files, the
 edge layers above, the routing limits and the die of the GDS.
 
-.. list-table:: Views check in run release-1.1 (wrapper minus flat, worst port)
+.. list-table:: Views check in runs repair-asap7 and repair-ihp (wrapper minus flat, worst port)
    :header-rows: 1
 
    * - check
      - ``trig_asap7``
      - ``trig_ihp``
    * - setup, inputs
-     - +2.2 to +4.5 ps
-     - +0.006 to +0.018 ns
+     - +2.0 to +4.5 ps
+     - -0.034 to +0.020 ns
    * - setup, outputs
-     - -1.7 to -0.5 ps
-     - -0.018 to -0.007 ns
+     - -2.0 to -0.3 ps
+     - -0.020 to -0.002 ns
    * - hold, inputs
-     - -1.8 to -0.7 ps
-     - -0.017 to +0.002 ns
+     - -2.0 to -0.4 ps
+     - -0.015 to +0.022 ns, over the check's 0.016 ns at eight register-port
+       inputs (failed)
    * - hold, outputs
-     - +6.2 to +13.1 ps
-     - +0.005 to +0.016 ns
+     - +5.8 to +13.5 ps
+     - +0.001 to +0.015 ns
    * - LEF against the pin plan, layers and die
      - pass
      - pass
@@ -353,13 +352,14 @@ edge layers above, the routing limits and the die of the GDS.
 The small shifts come from the clock pin's driver, which sees the model's pin
 capacitance instead of the block's clock net. The larger one, hold at the
 outputs, is the single late table: through the model a hold path at an output
-reads up to 13.1 ps (ASAP7) or 0.016 ns (IHP) better than it is.
+reads up to 13.5 ps (ASAP7) or 0.015 ns (IHP) better than it is, and at
+``trig_ihp``'s register-port inputs up to 0.022 ns, which fails the check there.
 
 The per-port tables above are sign-off's view, with the block's 5% derates and
 budgets counted from a register clock pin whose arrival is derated too. Against
-them, a wrapper on the models reads hold up to 21.4 ps (ASAP7) and 0.083 ns
-(IHP) better at the inputs and up to 13.8 ps and 0.042 ns better at the
-outputs, and setup up to 43.7 ps and 0.247 ns better at the inputs. A chip that
+them, a wrapper on the models reads hold up to 20.2 ps (ASAP7) and 0.078 ns
+(IHP) better at the inputs and up to 15.4 ps and 0.036 ns better at the
+outputs, and setup up to 44.0 ps and 0.324 ns better at the inputs. A chip that
 applies its own derates to the block's instance does not recover the block's
 internal share. It should time hold at the block's ports flat, with the netlist
 and SPEF of the views, or keep 22 ps (ASAP7) and 0.09 ns (IHP) of extra hold

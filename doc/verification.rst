@@ -489,15 +489,17 @@ With the flush handshake in the RTL and the bench described here:
      - 3.3 s
    * - coverage
      - passed (3 of 3 items)
-     - not run
+     - passed in run repair-ihp
    * - mutants
      - 28 of 30 drawn over all modules, 20 of 20 in control logic
-     - not run
+     - the same in run repair-ihp
 
 The commands were ``signoff run signoff/trig_asap7.toml --only
 design,bench``, ``--only coverage`` and ``--only mutants``, and ``signoff run
 signoff/trig_ihp.toml --only design,bench``. The gate-level runs of this bench
-are part of each level's sign-off run. The mutants drawn in the new logic, the
+are part of each level's sign-off run, and passed in runs repair-asap7 and
+repair-ihp (``gatesim``, 24 of 24 items on each level), as did coverage and
+mutants there (28 of 30 and 20 of 20 on each level). The mutants drawn in the new logic, the
 flush request, the abandoned flag and the condition that makes the core ready,
 were all caught, and the two survivors are those listed under Weaknesses. The
 workload's window for power starts later, at 1,670 ns on the IHP clocks

@@ -330,3 +330,43 @@ are ideal and parasitics come from placement estimates.
      - not run
      - not judged
      - :doc:`release12`
+   * - repair-ihp (first ECO)
+     - ``trig_ihp``
+     - built from synthesis with the flow inputs of 3e54ca3, 6 threads; ECO at 3e54ca3; sign-off's timing checks alone failed setup
+     - -0.182 ns (sign-off timing; 7 endpoints behind one ``sg13g2_nand4_1``)
+     - -0.519 ns
+     - +0.056 ns (fast, sign-off timing)
+     - 0
+     - not run
+     - not judged
+     - :doc:`reset_repair`
+   * - repair-ihp
+     - ``trig_ihp``
+     - the same build, ECO and whole sign-off with ``--record`` at 6e4b227, SIGNOFF PASS, 85.89 mW; own checks and port table passed, views check failed on eight inputs
+     - +0.081 ns (sign-off)
+     - 0
+     - +0.056 ns (fast, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 38,382 cells, 61.9%
+     - :doc:`reset_repair`
+   * - repair-asap7 (first build)
+     - ``trig_asap7``
+     - built from synthesis with the flow inputs of 3e54ca3, 7 threads; ECO stopped twice in detailed routing (DRT-1231); sign-off's timing checks on its final.odb failed slew
+     - +64.5 ps (sign-off timing, before the ECO)
+     - 0
+     - +0.58 ps (fast, sign-off timing, before the ECO)
+     - 0
+     - not run
+     - not judged
+     - :doc:`reset_repair`
+   * - repair-asap7
+     - ``trig_asap7``
+     - built again from synthesis at ebaf831 (fanout limit 48), 8 threads; ECO had nothing to repair; whole sign-off with ``--record``, SIGNOFF PASS, 26.84 mW; own checks, port table and views check passed
+     - +32.7 ps (sign-off)
+     - 0
+     - +2.2 ps (fast, sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 29,954 cells, 62.5%
+     - :doc:`reset_repair`

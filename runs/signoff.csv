@@ -1,23 +1,23 @@
 name,figure,value
-trig_asap7,bench_cycles,5608
+trig_asap7,bench_cycles,5671
 trig_asap7,bench_latency_cycles,15
 trig_asap7,bench_samples_per_cycle,16
-trig_asap7,bench_workload_from_ns,654
-trig_asap7,bench_workload_to_ns,4472
-trig_asap7,cell_area_um2,4550.87
+trig_asap7,bench_workload_from_ns,704
+trig_asap7,bench_workload_to_ns,4522
+trig_asap7,cell_area_um2,4547.66
 trig_asap7,core_area_um2,7323.13
 trig_asap7,die_area_um2,8084.55
-trig_asap7,excepted_endpoints,996
-trig_asap7,exceptions,16
-trig_asap7,hold_slack_ns,0.002845
+trig_asap7,excepted_endpoints,11068
+trig_asap7,exceptions,13
+trig_asap7,hold_slack_ns,0.002169
 trig_asap7,latency_spread_cycles,0
 trig_asap7,max_delays_ns,10.8
 trig_asap7,period_ns,0.8
-trig_asap7,power_mw,26.889
-trig_asap7,setup_slack_ns,0.047447
-trig_asap7,synth_cells,28258
-trig_asap7,timed_endpoints,20784
-trig_asap7,wire_length_um,170096
+trig_asap7,power_mw,26.8353
+trig_asap7,setup_slack_ns,0.032737
+trig_asap7,synth_cells,28249
+trig_asap7,timed_endpoints,25938
+trig_asap7,wire_length_um,168534
 trig_ihp,bench_cycles,3957
 trig_ihp,bench_latency_cycles,15
 trig_ihp,bench_samples_per_cycle,16

@@ -8,58 +8,68 @@ and passes the block on with its trigger mark, 15 cycles after it arrived. One
 SystemVerilog RTL is hardened twice as a flat macro: `trig_asap7` on ASAP7 at
 1.25 GHz and `trig_ihp` on IHP SG13G2 at 187.5 MHz.
 
-![trig_asap7 of release 1.1](doc/layout_asap7.png)
+![trig_asap7, run repair-asap7](doc/layout_asap7.png)
 
-*`trig_asap7` as signed off for release 1.1 (the same layout as release 1.0),
-cells by unit: lanes on the west (green), the window spine and interpolators in
+*`trig_asap7` as signed off in run repair-asap7, cells by unit: lanes on the west (green), the window spine and interpolators in
 the middle (orange), the event file and qualifiers to the east (purple), the
 sample delay line through all of them (blue), the register port along the south
 edge (brown) and the mark and output stage at the east edge (red).*
 
-![trig_ihp of release 1.1](doc/layout_ihp.png)
+![trig_ihp, run repair-ihp](doc/layout_ihp.png)
 
-*`trig_ihp` as signed off for release 1.1, in the same colours: placed by the
+*`trig_ihp` as signed off in run repair-ihp, in the same colours: placed by the
 physical plan's columns, with the event file in entry tiles east of the spine
 and the mark and output stage at the east edge.*
 
-## Towards release 1.2
+## Since release 1.1
 
-Release 1.2 is not made yet. What has landed since release 1.1 (run record
-Release 1.2):
+Release 1.2 is not made: no clean release run of one commit has followed
+release 1.1. Both levels are signed off on the current RTL and constraints in
+runs repair-ihp and repair-asap7 (run record Register reset during a load, core
+reset release), and every figure on this page is from those runs unless a row
+names another. repair-ihp was built from synthesis in a fresh clone whose flow
+inputs equal commit 3e54ca3's, and ran its ECO and whole sign-off at commit
+6e4b227. repair-asap7's first build hit two faults of its own (below) and was
+built again from synthesis at commit ebaf831, which adds a fanout limit to the
+ASAP7 flow SDC and changes nothing that `trig_ihp` builds from; its ECO found
+nothing to repair, and its whole sign-off ran at that commit. Both gave
+`SIGNOFF PASS`, and the project's own checks and port tables passed on both;
+the views check passed on `trig_asap7` and failed on `trig_ihp` (below).
+CI was run at the commit that records these runs (run record, section Not run).
 
-* `trig_ihp` draws 86.3 mW on the workload, against 115.4 mW in release 1.1
-  and 100.9 mW in release 1.0, with the same activity and the plan's columns
-  kept (run record-ihp-1.2: the flow of commit 3c2afd6, signed off at commit
-  527f960 with `SIGNOFF PASS`, setup +0.100 ns, hold +0.062 ns, and the
-  project's own checks, port table and views check passing). The split of
-  both releases' power showed the clock tree as the cause: the tree builder's
-  own choice of `sg13g2_buf_16` for every clock buffer, about 400 dummy loads,
-  and delay-line stages whose registers had drifted out of their columns.
-  The tree is now built of `sg13g2_buf_8` without dummy loads (clock tree
-  28.6 mW, was 57.3 mW), and every delay-line and output register is held in
-  its column and lane band. At global route the tree itself put the port
-  registers within 0.036 ns of the mean clock arrival, and the ECO's port
-  balance is a fallback with thresholds of 0.05 ns either way; on
-  record-ihp-1.2 it moved two mark registers that extraction read 0.05 ns
-  late, and the port check read every port register within 0.045 ns.
-* Mode `shift` times `scan_en`: it is no longer held at 1, and takes the scan
-  ports' input delay on both shift clocks, so shifting, a capture at the shift
-  clock and `scan_en`'s tree to every scan flop and clock gate are timed. On
-  record-ihp-1.2 it reads 23.165 ns of setup slack and 0.209 ns of hold. Both
-  kits' flow SDCs now time `scan_en` into the `clk_reg` flops too, so hold
-  repair covers them (ASAP7 from commit d52509f).
-* The flow scripts open with one line, and their derivations are in the
-  physical plan.
+* **Register reset during a load (RTL, commit e949de1).** A register reset that
+  cut a `COMMIT`'s load could let the old marker answer the load of the reset
+  values, so the core kept the committed settings while the registers read back
+  their reset values, and a block could be compared with one threshold and
+  interpolated with another. The register side now flushes the core after its
+  reset: the marker in flight is abandoned, and every load is answered by its
+  own marker at any ratio of the two clocks. Stage 5 takes its thresholds from
+  the stage 1 copy. Three bench runs added for it failed before and pass now
+  (verification document, section Register reset during a load).
+* **The core reset's release is timed (commit 59ab0fb).** `rst_core_n` is a
+  `clk_core` input with the sample interface's budget and a hold check in every
+  mode, in the hand-off SDC and timing models too, and its slack is in the port
+  tables (integration notes, section Resets and alignment). It was bounded only
+  as an asynchronous pin, so the channel alignment that the specification
+  promises rested on nothing.
+* **`trig_ihp` power.** The clock tree is built of `sg13g2_buf_8` without dummy
+  loads, and every delay-line and output register is held in its column and
+  lane band (run record Release 1.2). The level draws 85.9 mW on the workload,
+  against 115.4 mW in release 1.1 and 100.9 mW in release 1.0.
+* **`scan_en` is timed in mode `shift`** with the scan ports' input delay on
+  both shift clocks, and both flow SDCs time it into the `clk_reg` flops too.
+* The ECO buffers a weak driver on a failing path where a level asks
+  (`ECO_DRIVER_BUFFER`, IHP only); repair-ihp's first ECO missed setup by
+  0.182 ns behind one `sg13g2_nand4_1` that has no larger size.
+* `trig_asap7`'s first build failed sign-off's slew limit on a 108-pin
+  scan-enable net (352 ps against 320 ps) that the flow's estimates put at
+  80 ps, and its ECO stopped twice in detailed routing (DRT-1231). The ASAP7
+  flow SDC now limits fanout to 48 for the flow's repair. The level's setup
+  slack is +32.7 ps (release 1.1: +47.4 ps) and its hold slack +2.2 ps.
 
-Still to do for release 1.2: `trig_asap7` is to be re-recorded, since its flow
-SDC and both levels' shift-mode figures moved. Its record run, built from the
-same tree as d52509f, was still in its ECO when this landed. Sign-off's
-timing checks alone on its database before the ECO passed, with +45.1 ps of
-setup and +2.7 ps of hold (release 1.1: +47.4 ps, +2.8 ps); its full sign-off
-is open. Then one clean
-`make -j2 signoff NUM_CORES=7 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release`. Until
-then the figures below are release 1.1's unless a row names another run. CI
-passed at commit 0e3c156.
+Open from these runs: the views check of `trig_ihp` fails on hold at eight
+register-port inputs, where the timing model reads 0.017 to 0.022 ns better
+than flat against a tolerance of 0.016 ns (`signoff/pending`).
 
 ## Release 1.1
 
@@ -103,8 +113,8 @@ ECO, for `flow/common/eco.tcl` and `flow/common/port_balance.tcl`, which it
 does not run), its clock-tree database came out the same file as release
 1.0's, and every figure repeated release 1.0.
 
-The figures on this page are from run release-1.1 at commit a071279; the
-commits after it change only documents.
+Release 1.1's own figures are those of run release-1.1 at commit a071279 (run
+record Release 1.1).
 
 ## Release 1.0
 
@@ -118,27 +128,29 @@ ebe0170).
 
 ## Targets and results
 
-Every figure is from run release-1.1 at commit a071279 (sign-off or the
-project's own checks, on each level's signed-off ECO database); the ASAP7
-figures repeat release 1.0 and the IHP figures run record-ihp-1.1c. Slack is
-`clk_core` at the slow corner with uncertainty and 5% derates, and hold is at
-the fast corner. `signoff/pending` is empty.
+Every figure is from runs repair-asap7 (commit ebaf831) and repair-ihp
+(commit 6e4b227), sign-off or the project's own checks on each level's
+signed-off ECO database (run record Register reset during a load, core reset
+release). Slack is `clk_core` at the slow corner with uncertainty and 5%
+derates, and hold is at the fast corner. `signoff/pending` lists the one
+miss.
 
 | target | ASAP7 | measured | IHP | measured |
 |---|---|---|---|---|
-| core clock, setup | 1.25 GHz | +47.4 ps | 187.5 MHz | +0.113 ns |
-| hold, fast corner | met | +2.8 ps | met | +0.059 ns |
-| cells (buffers and ties aside) | about 46,000 | 26,501 (synthesis) | about 29,000 | 27,569 (synthesis) |
+| core clock, setup | 1.25 GHz | +32.7 ps | 187.5 MHz | +0.081 ns |
+| hold, fast corner | met | +2.2 ps | met | +0.056 ns |
+| cells (buffers and ties aside) | about 46,000 | 26,482 (synthesis) | about 29,000 | 27,636 (synthesis) |
 | latency, input to output register | at most 18, fixed | 15 in every run and mode | same | 15 in every run and mode |
 | throughput | 16 samples a cycle | 16 (bench `workload`) | same | 16 |
-| utilization (first placement) | 58% | 57.1% | 58% | 58.3% |
+| utilization (first placement) | 58% | 57.1% | 58% | 58.1% |
 | outline, die area | 1.2:1, at most 8,085 um2 | 98.5 x 82.1 um, 8,084.6 um2 | 1.2:1, at most 1,046,000 um2 | 1,120.3 x 933.7 um, 1,045,997 um2 |
-| SLVT share | at most 32% | 24.5% | - | - |
-| static IR drop | at most 3% | 1.15% (26.9 mW) | at most 3% | 0.128% (115.4 mW) |
-| power, workload, one instance | none given | 26.9 mW, clock tree 11.3 mW (42%) | at most 100.9 mW (release 1.0's) | 115.4 mW, clock tree 57.3 mW (50%); run record-ihp-1.2: 86.3 mW, clock tree 28.6 mW (33%) |
-| port registers from the mean clock (sign-off) | 30 ps | 18.3 ps | 300 ps | 0.092 ns |
-| port registers from the mean clock (own check, sample and mark ports) | 30 ps | 8 ps | 0.107 ns (the project's) | 0.054 ns |
-| worst slack at a sample, mark or register port | reported | setup 226.1 ps, hold 7.2 ps | reported | setup 1.384 ns, hold 0.070 ns |
+| SLVT share | at most 32% | 24.4% | - | - |
+| static IR drop | at most 3% | 1.07% (26.8 mW) | at most 3% | 0.100% (85.9 mW) |
+| power, workload, one instance | none given | 26.8 mW, clock tree 11.3 mW (42%) | at most 100.9 mW (release 1.0's) | 85.9 mW, clock tree 28.0 mW (33%) |
+| port registers from the mean clock (sign-off, `func`) | 30 ps | 12.3 ps | 300 ps | 0.115 ns |
+| port registers from the mean clock (own check, sample, mark and core reset ports) | 30 ps | 12 ps | 0.107 ns (the project's) | 0.078 ns |
+| worst slack at a sample, mark or register port | reported | setup 237.2 ps, hold 8.8 ps | reported | setup 1.582 ns, hold 0.067 ns |
+| slack at `rst_core_n`'s release | reported | setup 293.1 ps, hold 11.4 ps | reported | setup 1.802 ns, hold 0.246 ns |
 | DRC, LVS | clean | pass, pass | clean | pass, pass |
 
 The ASAP7 cell estimate is 43% above what the RTL needs with `EVENT_DEPTH` at
@@ -148,33 +160,41 @@ timing.
 
 ## What is closed and what is open
 
-Closed: specification, interface and design review; RTL at full size, frozen;
-the reference model and the self-checking bench (12 runs, every trigger mode
-with and without the slope rule and holdoff, age and overrun-count saturation,
-resets at every phase of a transfer, all passing on both levels; 100% of lines
-and branches; 28 of 30 and 20 of 20 mutants caught on each level, the two
-survivors shown equivalent, where release 1.0's IHP run caught 27 of 30 before
-the stamp test was added; the gate-level runs); the four-state check;
-constraints by mode; both levels from a clean build to a signed-off ECO
-database, `trig_ihp` placed by the physical plan's columns; the hand-off views,
-checked in a wrapper against the flat netlist; the per-port slack tables; the
+Closed: specification, interface and design review; RTL at full size, frozen
+(changed since only at commit e949de1, for the failing runs named in its
+message); the reference model and the self-checking bench (12 runs, every
+trigger mode with and without the slope rule and holdoff, age and
+overrun-count saturation, resets at every phase of a transfer, register resets
+cut into a load at both clock ratios, all passing on both levels; 100% of
+lines and branches; 28 of 30 and 20 of 20 mutants caught, the two survivors
+shown equivalent; the gate-level runs); the four-state check; constraints by
+mode, the core reset's release included; both levels from a clean build to a
+signed-off ECO database, `trig_ihp` placed by the physical plan's columns; the
+hand-off views, checked in a wrapper against the flat netlist (but for the miss
+below); the per-port slack tables; the
 project's own checks of scan shift, port timing and port-register skew (with
 every net annotated), layers and current density, each seen to fail once on a
 spoiled input (`doc/verification.rst`).
 
 Open:
 
-* Release 1.2 is not made: `trig_asap7` is to be re-recorded with its new
-  flow SDC, and the release run is to follow (above).
-* The port balance can only delay, and on record-ihp-1.2 it still acted once:
-  two mark registers that extraction put 0.05 ns late were moved one level up
-  their branch and delayed back with one `sg13g2_buf_1`.
+* Release 1.2 is not made: a clean `make -j2 signoff NUM_CORES=7
+  SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release` of one commit is still to run, and
+  with a row in `signoff/pending` it cannot pass the release bars yet.
+* The views check of `trig_ihp` fails on hold at eight register-port inputs:
+  through the fast-corner timing model `reg_addr[0]` reads 0.455 ns of hold
+  slack and 0.437 ns flat, against the check's tolerance of 0.016 ns, and
+  seven more inputs read 0.017 to 0.022 ns better (`signoff/pending`). The
+  models keep one table an arc, from the late path (below).
+* The port balance can only delay, and on repair-ihp it still acted: three
+  port registers that extraction put 0.107 ns late were moved one level up
+  their branch and delayed back with one `sg13g2_buf_4`.
 * The project's port check holds the registers of the sample and mark ports
-  only; sign-off's skew check counts every register on a port path, in
-  `func` up to 0.098 ns from the mean on record-ihp-1.2 (an event-file
-  register; 0.092 ns in release 1.1), within its 0.3 ns. Since `scan_en` is
-  timed in `shift`, every register is on a port path there, and its figure
-  is 0.174 ns against that mode's 0.8 ns.
+  and the core reset only; sign-off's skew check counts every register on a
+  port path, in `func` up to 0.115 ns from the mean on repair-ihp (an
+  event-file register), within its 0.3 ns. Since `scan_en` is timed in
+  `shift`, every register is on a port path there, and its figure is
+  0.172 ns against that mode's 0.8 ns.
 * The fitted IHP parasitics still leave the global-route estimate up to
   0.351 ns optimistic on single paths, above the 0.2 ns setup margin, and the
   placement estimate up to 1.46 ns; the ECO, which reads sign-off's own
@@ -184,8 +204,8 @@ Open:
   flops below it; this is the largest term of those paths.
 * The guided IHP level keeps 35% more wire than release 1.0 (2.24 against
   1.66 m), most of it in the cross-lane logic's nets, which reach across lane
-  bands that span the whole height. On record-ihp-1.2 the register port lies
-  from 0.30 to 0.68 of the width, east of the plan's 0 to 0.45, and the event
+  bands that span the whole height. On repair-ihp the register port lies
+  from 0.23 to 0.69 of the width, east of the plan's 0 to 0.45, and the event
   file from 0.58 to 0.97 (plan 0.50 to 0.80).
 * `trig_asap7` builds its tree of `BUFx24_ASAP7_75t_L`, the tree builder's
   choice, and its delay-line stages' branches span a third of the width; the
@@ -202,8 +222,16 @@ Open:
   passed on ECO databases only (run record Release 1.2).
 * ASAP7 has no current-density limits in its technology LEF, so that own check
   has nothing to judge there.
-* ASAP7 detailed routing takes about two hours on 7 threads, so an ASAP7 ECO
-  that reroutes costs more than an hour.
+* ASAP7's ECO routing is fragile: on repair-asap7's first build the detailed
+  router stopped twice (DRT-1231) on scan pins of nets that the ECO had not
+  touched, after the ECO resized the `scan_en` input buffer, whose net spans
+  the die. Naming such a pin in `ECO_REROUTE_PINS` only moved the stop to
+  others.
+* The flow's wire estimates on ASAP7 were about four times optimistic on a
+  108-pin scan-enable net (80 ps of slew at global route against sign-off's
+  352 ps). The flow SDC's fanout limit of 48 keeps such nets short; the
+  estimates themselves are not fitted to sign-off's extraction on ASAP7 as
+  they are on IHP.
 * The ASAP7 cell estimate stays 43% above what the RTL needs (above).
 
 ## Using it
