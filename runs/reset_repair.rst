@@ -284,3 +284,6 @@ Not run
 * ``lock`` was not applicable in the clones (no locked limits beside them);
   the limits in the repository equal the locked ones, which CI's ``lock`` check
   compares.
+
+CI (``.ci/run``, empty HOME, fresh clone of commit cf5d16e, 4 cores) passed:
+``8 passed, 0 failed``.
